@@ -1,0 +1,544 @@
+=====================================
+Nereid-SOVA specification
+=====================================
+
+Nereid-SOVA is the soft-output detector for one quarter of a 200G PAM4 lane.
+Two buses pass through the macro from west to east in exactly two cycles: the
+sample bus from the equalizer and the reliability bus to the inner FEC. Each
+copy takes every COPIES-th 32-symbol block of the sample stream, runs a
+forward and a backward four-state trellis over it with 16 warm-up symbols on
+each side, and writes two 4-bit reliabilities per symbol into the passing
+reliability bus, 96 cycles after the samples passed. Four abutted copies cover
+one lane, and the chip places 32.
+
+The macro runs at 1.418 GHz (705 ps) at SS, 0.63 V, 100 C on ASAP7. It holds
+eight copies of the hardened tile ``sova_tile``, eight window SRAMs, eight
+collector SRAMs and the top logic. Configuration is APB3 on its own clock.
+
+This document is the specification that the reference model (``model/``), the
+RTL and the testbench follow. The ports and registers are listed in the
+interface document (Nereid-SOVA interface).
+
+RTL freeze has not been declared yet.
+
+Stream format
+=============
+
+Every core cycle the sample bus carries one word of 80 symbols. Symbol ``i``
+of a word is ``smp_in_data[8i+7:8i]``. Samples are 8-bit two's complement, as
+the equalizer delivers them, centred on zero.
+
+We call 16 symbols a chunk, so a word holds five chunks. Chunk ``c`` of a word
+is symbols ``16c`` to ``16c+15``. A block is 32 symbols (two chunks), and a
+window is the block with one chunk of warm-up on each side, 64 symbols in all.
+Window symbol ``n`` (0 to 63) is block symbol ``n-16`` for ``n`` from 16 to 47.
+
+The reliability bus has the same shape. Slot ``i`` of a word,
+``rel_in_data[8i+7:8i]``, holds the two reliabilities of symbol ``i``:
+
+======== =========================================================
+Bits     Content
+======== =========================================================
+[7:4]    reliability of Gray bit 1 (the MSB), sign in bit 7
+[3:0]    reliability of Gray bit 0 (the LSB), sign in bit 3
+======== =========================================================
+
+A reliability is sign-magnitude. The sign is the hard decision of the bit (1
+means the bit is decided 1) and bits [2:0] are the magnitude, 0 to 7. Zero
+(``4'b0000``) means no information.
+
+Block grid and sync
+===================
+
+The block grid numbers the chunks of the stream from a sync word. A word with
+``smp_in_valid`` and ``smp_in_sync`` both high may start the grid. Its chunk
+0 is grid chunk 0, and grid chunk ``g`` lies in grid word ``g div 5`` at chunk
+``g mod 5``. Block ``b`` is grid chunks ``2b`` and ``2b+1``, so blocks start at
+chunk 0, 2, 4, 1 and 3 of successive words, and five blocks start in every two
+words. Its window is grid chunks ``2b-1`` to ``2b+2``.
+
+* The start word of block ``b`` is the word that holds its first symbol, grid
+  word ``(2b) div 5``. Its start chunk is ``c0 = (2b) mod 5``.
+* The completion word is the word that holds the last window chunk, grid word
+  ``(2b+2) div 5``. This is the start word for ``c0`` of 0, 1 or 2 and the next
+  word for ``c0`` of 3 or 4.
+
+Each valid word is handled as follows:
+
+1. A sync word while the grid runs and the word is grid word ``w``:
+
+   * if ``w`` is even (the word starts a block) and the block that starts there,
+     ``b = 5w/2``, is a multiple of COPIES, nothing changes;
+   * otherwise the grid realigns. Blocks of the old grid whose window reaches
+     this word are abandoned, and the word becomes grid word 0.
+
+2. A sync word while the grid is stopped starts the grid at this word.
+3. Any other valid word is the next grid word while the grid runs, and is
+   ignored while it is stopped.
+
+A cycle with ``smp_in_valid`` low while the grid runs is a stream break. The
+grid stops, blocks whose window has not completed are abandoned, and the copy
+waits for the next sync. Blocks whose window completed still reach their
+slots.
+
+The rule for a sync on the grid keeps every copy of a lane on one numbering.
+When one copy lost the grid (a core reset, or a break seen only by it and the
+copies after it), it restarts at block 0 at the next sync, and so must every
+other copy, or a quarter of the lane would have no owner. A sync whose block
+number is a multiple of COPIES gives the same ownership under both numberings,
+so the copies that kept the grid need not change anything.
+
+Symbols before the sync word are absent. Only block 0 of a grid has absent
+symbols, its leading warm-up chunk. Their branch metrics are forced to zero,
+which leaves every state metric equal, so block 0 starts from clean metrics at
+its first symbol whatever the bus carried before the sync.
+
+Block assignment
+================
+
+The copy owns block ``b`` when ``b mod COPIES = PHASE``. An owned block whose
+start word is on the bus while capture is enabled (see `Configuration`_)
+becomes a candidate. A candidate whose window completes takes the next value
+of the rotation count ``m`` (8 bits, cleared only by the core reset), and with
+it:
+
+* tile ``m mod 8``,
+* engine pair ``(m div 8) mod PAIRS``,
+* slot ``(m div 8) mod 32`` in that tile's window SRAM and collector SRAM.
+
+The candidate is accepted unless its pair accepted a block less than 48
+cycles before, in which case it is abandoned and counted as busy. A candidate
+whose window does not complete (a break or a realigning sync) takes no value of
+``m``. The rotation never restarts while the copy runs, so a block after a
+realignment can never land on a pair or slot that an older block still uses.
+
+Slots need no busy check. The same slot of a tile comes back after 256
+completed candidates, and candidates complete at most one per cycle (at
+COPIES of 4 or more, three consecutive blocks complete per word at most, and
+only one of them is owned). A slot is in use for 96 cycles after acceptance,
+so it is always free again.
+
+A pair accepts a block every 48 cycles. Blocks start 2.5 per cycle, so at
+COPIES copies a pair receives a block every ``3.2 x PAIRS x COPIES`` cycles on
+average. The copy therefore sustains its share of the lane when
+``PAIRS x COPIES`` is at least 15. A pair's blocks are ``16 x PAIRS x COPIES``
+chunks apart, so their spacing is that divided by 5, rounded down or up, and
+it is never below 48 in the legal range:
+
+=======  ==================  ===============================================
+PAIRS    legal COPIES        pair spacing at the smallest COPIES (cycles)
+=======  ==================  ===============================================
+4        4 to 8              51.2 (51 or 52)
+3        5 to 8              48.0 (always 48)
+2        8                   51.2
+=======  ==================  ===============================================
+
+The macro's capacity is ``8 x PAIRS x 2/3`` symbols per cycle, 21.3 at PAIRS
+= 4. At COPIES = 4 the lane asks for 20.
+
+Engine pair
+===========
+
+A pair holds a forward unit, a backward unit, the register buffer between
+them and the merge. It works on one window at a time in each unit.
+
+Branch metrics
+--------------
+
+The trellis state is the PAM4 symbol, 0 to 3 in ascending level order. The
+expected level of the transition from state ``s`` (previous symbol) to state
+``t`` (current symbol) is the programmed signed byte ``L[4s+t]``. For window
+symbol ``n`` with sample ``y``, the branch metric is
+
+``BM(n, s, t) = min(63, |y - L[4s+t]|)``
+
+with the difference taken at 9 bits, signed, so a sample of -1 (``8'hFF``) and
+a level of +1 give 2. For window symbols 0 to 15 of block 0 (absent
+symbols), every branch metric is 0.
+
+Forward recursion
+-----------------
+
+State metrics are 9-bit unsigned and wrap modulo 512. ``a < b`` means that
+``(a - b) mod 512`` is 256 or more. Because the trellis is fully connected,
+the metrics of one step lie within 63 of each other, so every compared pair of
+sums lies within 126 and the modulo compare gives the true order.
+
+``A(-1, s) = 0`` for every ``s``, and for window symbols ``n`` from 0 to 47
+
+``A(n, t) = min over s of (A(n-1, s) + BM(n, s, t)) mod 512``.
+
+For each block symbol (window symbols 16 to 47) the forward unit stores in the
+register buffer the best state ``best(n)`` (the state with the smallest metric,
+the lowest state on a tie) and, for each other state, the difference
+``F(n, s) = min(63, (A(n, s) - A(n, best(n))) mod 512)``. ``F(n, best(n))`` is
+0. That is 2 + 3 x 6 = 20 bits a symbol and 640 bits a block.
+
+Backward recursion
+------------------
+
+``B(63, s) = 0`` for every ``s``, and for ``n`` from 63 down to 17
+
+``B(n-1, s) = min over t of (BM(n, s, t) + B(n, t)) mod 512``.
+
+The merge uses the normalized backward metric
+``G(n, s) = min(63, (B(n, s) - min over s' of B(n, s')) mod 512)``, with the
+minimum taken by the same modulo compare.
+
+Merge
+-----
+
+For block symbol ``j`` (``n = 16 + j``) and each symbol value ``v``,
+``M(v) = F(n, v) + G(n, v)``, from 0 to 126. Gray mapping gives
+``gray(v) = v xor (v >> 1)``: 0, 1, 3, 2 for levels 0 to 3. For Gray bit ``i``
+(0 or 1):
+
+* ``m0`` is the smallest ``M(v)`` over the values whose Gray bit ``i`` is 0,
+  and ``m1`` the smallest over those where it is 1;
+* ``d = m0 - m1``, from -126 to 126;
+* the sign is 1 when ``d`` is positive and 0 otherwise, so a tie reads as a 0
+  with magnitude 0;
+* the magnitude is ``min(7, |d| >> SHIFT)``, with SHIFT from 0 to 3 programmed.
+
+This is max-log BCJR over the window, limited by the finite warm-up and by
+the 6-bit saturation of the stored differences. With SHIFT = 0 a difference of
+7 already saturates, so ordinary levels want SHIFT = 2 or 3.
+
+Reliability bus and insertion
+=============================
+
+Both buses pass through two register stages, A and B. ``smp_out_*`` and
+``rel_out_data`` are the inputs of two cycles before, except:
+
+* ``rel_in_data`` is taken as all zero in a cycle where ``rel_in_valid`` is
+  low, so a word that nobody inserted into carries no information;
+* the copy replaces the slots of its accepted blocks;
+* ``rel_out_valid`` is ``rel_in_valid`` of two cycles before, or 1 where this
+  copy inserted;
+* during a core reset ``smp_out_valid``, ``smp_out_sync`` and
+  ``rel_out_valid`` are 0.
+
+The stages are not gated and carry every cycle's data, valid or not. The
+latency ``L`` from the cycle a sample is on ``smp_in_data`` to the cycle its
+reliabilities are on ``rel_out_data`` is exactly 96 cycles for every symbol of
+every accepted block. Slots of owned blocks that were abandoned keep what the
+reliability bus brought, which is zero when the lane's first copy saw
+``rel_in_valid`` low. Each downstream copy sees both buses two cycles later,
+so the same word of both buses lines up in every copy.
+
+Pipeline and latency
+====================
+
+Cycle D is the cycle in which a block's completion word is on ``smp_in``.
+Cycle S = D + 2 is the cycle in which the tile receives the block's first
+window word. The schedule below is the one the RTL implements. Blocks with
+``c0`` of 3 or 4 have their start word at D - 1.
+
+=========  ===========================================================
+Cycle      Step
+=========  ===========================================================
+D + 1      stage A holds the word, acceptance decided, window extracted
+D + 2 = S  window broadcast register; W0 written, and sent to the tile
+S + 1      tile input register
+S + 2      forward chunk register loaded
+S + 3      branch metrics of window symbol 0
+S + 4      forward metric of window symbol 0 (symbol ``n`` at S + 4 + n)
+S + 21     F of block symbol 0 stored (symbol ``j`` at S + 21 + j)
+S + 38     backward metric B(62) (B(n) at S + 100 - n)
+S + 55     merge output of block symbol 31 (symbol ``j`` at S + 86 - j)
+S + 86     collector read request of the block, and last merge output
+S + 88     last packed word at the tile output, collector write
+S + 87-90  four collector reads, words 3 to 0
+S + 92     the block's four words staged in the collector port
+S + 93     insertion into stage B for ``c0`` of 3 and for chunk 0 at 4
+S + 94     insertion for ``c0`` of 0, 1 and 2 and for chunk 1 at 4
+=========  ===========================================================
+
+The reliabilities are on ``rel_out_data`` at S + 93 (D + 95) for a block whose
+start word is D - 1 and at S + 94 (D + 96) for one that starts at D, which is
+96 cycles after their samples in every case. The only spare is in the tile:
+the last packed word may reach the tile output as late as S + 89 and still be
+forwarded into the staging register.
+
+Tile ports
+----------
+
+The tile has its ports on the edge that faces the spine. Every input and
+output is registered inside the tile.
+
+====================  =====  ======  ====================================================
+Port                  Dir    Width   Description
+====================  =====  ======  ====================================================
+``clk``               in     1       core clock
+``rst_n``             in     1       core reset, synchronous, from the top's distribution
+``scan_en``           in     1       scan shift enable
+``scan_in``           in     4       scan chain inputs
+``scan_out``          out    4       scan chain outputs
+``cfg_level``         in     128     ``L[k]`` in ``[8k+7:8k]``, static while blocks run
+``cfg_shift``         in     2       SHIFT, static while blocks run
+``win_valid``         in     1       window word valid
+``win_start``         in     1       the word is W0 of a new block
+``win_pair``          in     2       with ``win_start``: engine pair
+``win_slot``          in     5       with ``win_start``: slot
+``win_align``         in     3       with ``win_start``: start chunk ``c0``
+``win_absent``        in     1       with ``win_start``: leading warm-up absent (block 0)
+``win_tag``           in     5       without ``win_start``: the tag of the request answered
+``win_data``          in     256     window word
+``wrq_valid``         out    1       window read request
+``wrq_addr``          out    6       window SRAM address, ``2 x slot + word``
+``wrq_tag``           out    5       tag returned with the data, the tile's own coding
+``col_valid``         out    1       packed reliability word valid
+``col_addr``          out    7       collector SRAM address, ``4 x slot + word``
+``col_data``          out    64      packed word, symbol ``8k+i`` in ``[8i+7:8i]``
+``col_rd_valid``      out    1       block ready for insertion
+``col_rd_slot``       out    5       its slot
+``col_rd_align``      out    3       its start chunk ``c0``
+====================  =====  ======  ====================================================
+
+Tile interface timing
+---------------------
+
+The tile and the top meet at registered ports, with these rules:
+
+* ``win_start`` brings window word W0 with its pair, slot, start chunk and
+  absent flag. The pair is free (48 cycles since its last start).
+* The tile asks for the other window words itself. A request on ``wrq_*``
+  is answered on ``win_*`` no sooner than 3 and no later than 10 cycles
+  later, with its tag. The pair issues each request at least 12 cycles before
+  it needs the data, since the tile may hold it up to 2 cycles behind other
+  pairs' requests.
+* The four packed words of a block reach ``col_*`` no later than S + 89.
+* ``col_rd_*`` names the block's slot and start chunk at exactly S + 86.
+
+Window SRAM schedule
+--------------------
+
+The window SRAM of a tile holds W0 of slot ``k`` at address ``2k`` and W1 at
+``2k+1``. Per block it is written twice (W0 at S, W1 at S + 1) and read four
+times:
+
+============  ==============  =========================  ==============
+Request       Word            Destination                Loaded by
+============  ==============  =========================  ==============
+S + 1         W0, high half   forward chunk 1            S + 17
+S + 17        W1              forward chunk 2, and       S + 33
+                              backward chunk 3           S + 35
+S + 32        W1, low half    backward chunk 2           S + 51
+S + 49        W0, high half   backward chunk 1           S + 67
+============  ==============  =========================  ==============
+
+Each unit holds two chunk registers. Data arrives at least four cycles after
+its request, and by then the register it fills is no longer used by the
+previous block of the pair at any spacing of 48 or more. The table leaves at
+least 16 cycles between request and need.
+
+Writes have priority over reads in the window port, and read requests wait in
+a queue of four. Accepted blocks reach one tile at least 8 cycles apart,
+because candidates complete at most one per cycle and go to the tiles in turn.
+So in any 8 cycles the port sees at most two writes and four read requests,
+and a request waits behind at most two writes and three older requests. With
+the SRAM cycle and the read data register that gives at most 8 cycles from
+``wrq`` to ``win``. The first window word goes to the pair straight from the
+broadcast register and wins the ``win`` port; read data waiting in the read
+data register then goes out one cycle later, and no read is started while
+that register is full. Assertions in ``sova_winport`` and ``sova_pair`` check
+the queue depth, the response time and that every chunk is loaded before its
+first use.
+
+Register buffer
+---------------
+
+The buffer has 32 entries. A block writes block symbols 0 to 31 into entries
+in one direction and the backward pass reads them in the opposite order, so
+the buffer is a stack of 32 and the next block writes each entry into the
+place just read. Each block alternates the direction. With block spacing
+``Δ`` of 48 or more, the next block writes block symbol ``j`` at
+``S + Δ + 21 + j`` into the entry that the current block reads, for its own
+symbol ``31 - j``, at about ``S + 53 + j``, so the write comes at least 15
+cycles after the read.
+
+Collector schedule
+------------------
+
+The merge gives one symbol a cycle from block symbol 31 down to 0, and the
+pack step forms a 64-bit word every eight symbols: word 3 (symbols 24 to 31)
+first, word 0 (symbols 0 to 7) last. Word ``k`` holds symbol ``8k+i`` in bits
+``[8i+7:8i]``. The collector SRAM holds word ``k`` of slot ``q`` at address
+``4q+k``.
+
+The pairs of a tile share one output. Where words of several pairs are ready
+in the same cycle, the older block wins, so the last word of a block never
+waits: an older block has finished all its words by then, and younger ones
+wait. A pair holds one waiting word, and its next word comes eight cycles
+later. The four pairs can meet in one cycle (blocks 8 cycles apart), so a
+word waits at most three cycles.
+
+The collector port reads the four words of a block at S + 87 to S + 90, in the
+order 3, 2, 1, 0. Reads win over writes, and a write that must wait goes into
+a queue of four words. A read whose word is still in that queue takes it from
+there. A tile's reads come in bursts of four at least eight cycles apart, so
+writes get at least four cycles in every eight, more than the one word a
+cycle that the tile can give at its peak for four cycles. An assertion checks
+that the queue never overflows.
+
+Configuration
+=============
+
+The APB side holds the registers. After each accepted write to CTRL, LANE,
+SCALE or a LEVELS register, after the APB reset, and whenever the core asks
+for it after its own reset, the APB side sends a snapshot of all of them to
+the core through a four-phase handshake. A write that comes while a
+handshake is in flight is sent with the next one.
+
+The core keeps the snapshot it received last, and a running configuration
+that blocks use:
+
+* if the snapshot's levels, SHIFT, COPIES and PHASE equal the running ones,
+  capture takes the snapshot's ENABLE at once;
+* otherwise capture stops, and the fields are copied into the running
+  configuration once the copy is idle. The first rule then applies.
+
+Capture is enabled or not for a whole block, tested in the cycle its start
+word is on the bus, so a block always runs on one configuration. The copy is
+idle when capture is stopped, no candidate is waiting for its completion
+word, and the last accepted block has been inserted (97 cycles after its
+completion word). A copy that is re-enabled before it drained, with other
+fields, therefore stops, drains and starts on the configuration that the
+registers show.
+
+Writes to LANE, SCALE and LEVELS are refused with PSLVERR unless CTRL.ENABLE
+is 0 and STATUS.IDLE is 1. A write to LANE is also refused when COPIES is
+outside the legal range for PAIRS or PHASE is not below COPIES. A refused
+write changes nothing.
+
+The core returns its status (IDLE, RUNNING, GRID) and the four counters to the
+APB side through a second handshake, which runs all the time, so a read
+never waits. The figures are at most about 50 ns old.
+
+================  ==============================================================
+Counter           Counts
+================  ==============================================================
+ACCEPTED          own blocks accepted
+DROP_BREAK        candidates abandoned by a break or a realigning sync
+DROP_BUSY         candidates abandoned because their pair was busy
+REALIGN           syncs that started or realigned the grid
+================  ==============================================================
+
+Counters are 32 bits, wrap, and clear with the core reset.
+
+Resets
+======
+
+``rst_n`` resets the core and ``presetn`` the APB side. Both may fall at any
+time. Each leaves reset through a two-stage synchronizer of its own clock, and
+the core reset then goes through one distribution register in the top and one
+more in each tile. Inside, every reset is synchronous, because ASAP7's scan
+flops have no asynchronous reset, and every clock gate's enable includes the
+reset, so flops behind a stopped gate are reset too.
+
+================  ==========================================  ===============
+Reset             Clears                                      Minimum length
+================  ==========================================  ===============
+``rst_n`` alone   bus valids, grid, candidates, pairs,        8 ``clk``
+                  collector, counters, running configuration  cycles
+``presetn`` alone registers to their reset values,            4 ``pclk``
+                  handshake state on the APB side             cycles
+both              all of the above                            both
+================  ==========================================  ===============
+
+The core reset needs 3 cycles to reach the top flops and 4 to reach the
+tiles, and then one edge with reset held. Eight cycles cover that with room
+for the synchronizer's uncertainty. Four ``pclk`` cycles cover the APB side's
+synchronizer and one edge.
+
+A core reset alone flushes the pipeline and holds ``smp_out_valid`` and
+``rel_out_valid`` low, so the buses do not pass through a copy in reset. The
+core comes out of reset disabled, with the reset configuration, and asks the
+APB side for a snapshot, which enables it again if CTRL.ENABLE is set. A
+handshake in flight recovers, because each side's reset state waits for the
+other side's signal to be low. APB reads meanwhile return the last status
+received before the reset.
+
+An APB reset alone leaves traffic running. The snapshot that follows carries
+ENABLE 0 and the reset configuration, so the core stops capture at the next
+block, drains, and takes the reset levels once idle.
+
+Clocks and modes
+================
+
+=========  =======  ==========  ==========  ==================================
+Clock      Port     ``func``    ``shift``   Reaches
+=========  =======  ==========  ==========  ==================================
+``clk``    clk      0.705 ns    10 ns       tiles, SRAMs, top core logic
+``pclk``   pclk     10 ns       10 ns       APB registers, APB-side handshakes
+=========  =======  ==========  ==========  ==================================
+
+The clocks are asynchronous. Uncertainty is 21 ps for setup and 10 ps for
+hold in every mode, with 5% OCV. The mode ``func`` has ``scan_en`` at 0 and
+``shift`` has it at 1.
+
+Every signal between the clocks goes through ``sova_cfgsync``: the two
+handshakes carry a request and an acknowledge, each through a two-stage
+``sova_sync``, and the data they qualify is held stable from before the
+request rises until the acknowledge has risen. The constraints bound each
+crossing with a maximum delay of one ``clk`` period, so the data settles
+before the synchronized request samples it.
+
+Scan and clock gating
+=====================
+
+Every flop is scanned. Tiles have four chains. Each of the top's 16 chains
+runs through its own top segment and two tile chains. The ``pclk`` domain has
+its own segment behind a lockup latch. Clock gates (``sova_clkgate``, with
+their test enable on ``scan_en``) stop idle pairs. The bus stages are never
+gated.
+
+Floorplan
+=========
+
+The outline is a rectangle about 1.5 times as tall as wide, about 300 um by
+450 um, fixed at RTL freeze from the routed tile at 68% utilization. Four
+tiles stand in a west column (R0) and four in an east column (MY), with the
+spine between them holding each row's window SRAM above its collector SRAM
+and the top logic strip. A strip along the north edge holds the APB logic,
+the crossings, the reset and the clock entry. Tile rows are separated by
+routing channels of 6 um.
+
+Both buses enter on the west edge and leave on the east edge at identical
+offsets and on identical layers (M4 and M6). Pins are spread over the whole
+height and ordered by bit within the chunk, then bus, then chunk, so that each
+of the 128 bit slices of the spine holds both stages of all ten chunk bits,
+and window extraction and insertion stay local. Clock, reset, APB and scan
+pins are on the north edge. Tiles route on M1 to M5 and the top up to M7, and
+M8 and M9 carry power.
+
+Clock tree and power grid
+=========================
+
+``clk`` enters at the north edge above the spine and runs down the spine as a
+buffered trunk, then as an H-tree to one tap per tile row. Each tap drives its
+row's two tile clock pins, its four SRAM clocks and its top flops. The budget
+is 250 ps inside a tile and 320 ps from the pin to the tile clock pins, 570 ps
+nominal and about 600 ps with the 5% late derate, against the specification's
+cap of 650 ps, with skew within 120 ps over all flops and SRAMs. The bus stage
+flops are the port registers and stay within 35 ps (5% of the period) of the
+mean arrival at every corner. SRAM clock pins are fed about 40 ps ahead of
+the flops around them.
+
+Tiles have M1 and M2 rails and M5 straps, which are the tile's supply pins.
+The top adds M5 straps over the SRAMs and the logic strip and an M8 and M9
+mesh. The static IR drop limit of 3% per rail is shared as 1% inside the tile
+and 2% at the top. For the analysis each 64x256 SRAM draws 1.5 mW and each
+128x64 draws 0.8 mW.
+
+Sizes
+=====
+
+==========================  ===============================================
+Item                        Plan
+==========================  ===============================================
+Tile cells                  36,000 at PAIRS = 4
+Top cells                   30,000 of its own
+Tile flops                  about 7,000 at PAIRS = 4
+Bus stage flops             2 x (640 + 640 + 3) = 2,566
+==========================  ===============================================
