@@ -187,7 +187,10 @@ module sova_cfgsync
   logic              sts_launch;
   logic [REPORT-1:0] sts_hold;
 
-  assign sts_launch = ~sts_req & ~sts_ack_sync;
+  // No status leaves during a core reset, so a request that the APB side
+  // still sees from before the reset carries the status from before it.
+  // The hold register has no reset, so its gate needs none in its enable.
+  assign sts_launch = ~sts_req & ~sts_ack_sync & core_rst_n;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -203,7 +206,7 @@ module sova_cfgsync
 
   sova_clkgate u_sts_hold_clkgate (
     .clk         (clk),
-    .enable      (sts_launch || !core_rst_n),
+    .enable      (sts_launch),
     .test_enable (scan_en),
     .gated_clk   (sts_hold_clk)
   );
