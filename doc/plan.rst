@@ -307,7 +307,9 @@ The tile and the top meet at registered ports, with these rules:
   later, with its tag. The pair issues each request at least 12 cycles before
   it needs the data, since the tile may hold it up to 2 cycles behind other
   pairs' requests.
-* The four packed words of a block reach ``col_*`` no later than S + 89.
+* Packed word ``k`` of a block reaches ``col_*`` no later than S + 90 - k,
+  so that the collector port can still forward it to its read. The tile
+  delivers word 0 at S + 88 and the others eight cycles apart before it.
 * ``col_rd_*`` names the block's slot and start chunk at exactly S + 86.
 
 Window SRAM schedule
@@ -320,17 +322,26 @@ times:
 ============  ==============  =========================  ==============
 Request       Word            Destination                Loaded by
 ============  ==============  =========================  ==============
-S + 1         W0, high half   forward chunk 1            S + 17
-S + 17        W1              forward chunk 2, and       S + 33
+S + 2         W0, high half   forward chunk 1            S + 17
+S + 18        W1              forward chunk 2, and       S + 33
                               backward chunk 3           S + 35
-S + 32        W1, low half    backward chunk 2           S + 51
-S + 49        W0, high half   backward chunk 1           S + 67
+S + 33        W1, low half    backward chunk 2           S + 51
+S + 50        W0, high half   backward chunk 1           S + 67
 ============  ==============  =========================  ==============
 
-Each unit holds two chunk registers. Data arrives at least four cycles after
-its request, and by then the register it fills is no longer used by the
-previous block of the pair at any spacing of 48 or more. The table leaves at
-least 16 cycles between request and need.
+The request cycle is the one in which the request is on ``wrq_*``. Where
+pairs of one tile ask in the same cycle, the tile sends them one a cycle, so a
+request can leave up to two cycles late. Each pair has two request channels,
+because at a spacing of 48 the last read of one block and the first of the
+next fall in the same cycle.
+
+Each unit holds two chunk registers, and the registers swap roles from block
+to block. Data arrives at least four cycles after its request, and by then
+the register it fills is no longer used by the previous block of the pair at
+any spacing of 48 or more. Without the swap, the W1 answer (at S + 22 at the
+earliest) would overwrite the register from which the previous block still
+reads chunk 1 until S + 33. The table leaves at least 15 cycles between
+request and need, enough for two cycles in the tile and ten in the port.
 
 Writes have priority over reads in the window port, and read requests wait in
 a queue of four. Accepted blocks reach one tile at least 8 cycles apart,
@@ -413,7 +424,16 @@ write changes nothing.
 
 The core returns its status (IDLE, RUNNING, GRID) and the four counters to the
 APB side through a second handshake, which runs all the time, so a read
-never waits. The figures are at most about 50 ns old.
+never waits. The figures are at most about 50 ns old. The status word also
+carries the core's request for a snapshot, which is set from the core reset
+until a snapshot has arrived.
+
+In both handshakes the sender raises its request only while the acknowledge
+it sees is low, and holds its data from the request until the acknowledge
+has risen. The receiver takes the data when it sees the request high while
+its own acknowledge is low, and its acknowledge then follows the request. No
+status leaves the core while it is in reset, so a transfer that was in
+flight when the reset came carries the status from before it.
 
 ================  ==============================================================
 Counter           Counts
@@ -455,9 +475,10 @@ A core reset alone flushes the pipeline and holds ``smp_out_valid`` and
 ``rel_out_valid`` low, so the buses do not pass through a copy in reset. The
 core comes out of reset disabled, with the reset configuration, and asks the
 APB side for a snapshot, which enables it again if CTRL.ENABLE is set. A
-handshake in flight recovers, because each side's reset state waits for the
-other side's signal to be low. APB reads meanwhile return the last status
-received before the reset.
+handshake in flight recovers, because a reset sender waits for the
+acknowledge to fall before its next request, and a reset receiver takes the
+next request it sees. APB reads meanwhile return the last status received
+before the reset.
 
 An APB reset alone leaves traffic running. The snapshot that follows carries
 ENABLE 0 and the reset configuration, so the core stops capture at the next
@@ -490,7 +511,10 @@ Scan and clock gating
 Every flop is scanned. Tiles have four chains. Each of the top's 16 chains
 runs through its own top segment and two tile chains. The ``pclk`` domain has
 its own segment behind a lockup latch. Clock gates (``sova_clkgate``, with
-their test enable on ``scan_en``) stop idle pairs. The bus stages are never
+their test enable on ``scan_en``) stop idle pairs in the tiles and, at the
+top, the collector queue entries, the staging words, the window read data
+registers and the core-side snapshot and status registers, each enabled by
+its load or the reset. The bus stages and the ``pclk`` domain are never
 gated.
 
 Floorplan
@@ -537,8 +561,9 @@ Sizes
 ==========================  ===============================================
 Item                        Plan
 ==========================  ===============================================
-Tile cells                  36,000 at PAIRS = 4
-Top cells                   30,000 of its own
-Tile flops                  about 7,000 at PAIRS = 4
+Tile cells                  36,000 at PAIRS = 4 (trial synthesis 37,151)
+Top cells                   34,000 of its own (trial synthesis 34,083;
+                            first planned at 30,000)
+Tile flops                  about 7,000 at PAIRS = 4 (trial synthesis 7,378)
 Bus stage flops             2 x (640 + 640 + 3) = 2,566
 ==========================  ===============================================
