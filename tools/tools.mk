@@ -1,0 +1,12 @@
+# Tool commands for the Makefile
+
+# Synthesis: gatesyn runs tools/synth.tcl with LEVEL OUT_DIR SDC RTL_FILE..
+SYNTH_TOOL ?= gatesyn
+SYNTH_RUN = $(SYNTH_TOOL) $(abspath tools/synth.tcl)
+
+# Place and route: the stock flow drives laypnr in place of openroad
+PNR_TOOL_EXE ?= /usr/local/bin/laypnr
+PNR_FLOW_ARGS = OPENROAD_EXE=$(PNR_TOOL_EXE)
+
+# Pictures and the floorplan check read DEF in open OpenROAD
+VIEW_FLOW_ARGS = OPENROAD_EXE=$(shell command -v openroad)
