@@ -1,0 +1,149 @@
+# Nereid-SOVA build: synthesis and the staged layout flow of each level
+
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+NUM_CORES ?= 4
+SHELL := /bin/bash
+
+LEVELS = sova_tile nereid_sova
+CHECK_BAD_PIN = win_data[0]
+RTL_FILES ?= rtl/sova_pkg.sv $(filter-out rtl/sova_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+.PHONY: all synth
+all: sova_tile-views
+
+# Synthesis
+# build/LEVEL/ gets synth.v, its stages for the equivalence check and the
+# count reports.
+define synth_level
+$(1)_RTL ?= $$(RTL_FILES)
+$(1)_SDC ?= constraints/$(1).flow.sdc
+$(1)_FUNC_SDC ?= constraints/$(1).func.sdc
+
+$$(BUILD)/$(1)/synth.v: $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl
+	mkdir -p $$(BUILD)/$(1)
+	rm -rf $$(BUILD)/$(1)/stages
+	$$(SYNTH_RUN) $(1) $$(BUILD)/$(1) $$($(1)_SDC) $$($(1)_RTL) > $$(BUILD)/$(1)/synth.log 2>&1 || (tail -20 $$(BUILD)/$(1)/synth.log; exit 1)
+	@cat $$(BUILD)/$(1)/synth_counts.txt
+
+.PHONY: $(1)-synth
+$(1)-synth: $$(BUILD)/$(1)/synth.v
+synth: $(1)-synth
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
+
+# Layout flow
+# One stage a make target, each on the saved database of the stage before.
+# A level joins with $(eval $(call flow_level,LEVEL)); its hooks in
+# flow/LEVEL/ and flow/common/ send the flow back to the stage that reads them.
+define flow_level
+$(1)_WORK = $$(BUILD)/$(1)/orfs
+$(1)_RESULTS = $$($(1)_WORK)/results/asap7/$(1)/base
+$(1)_FLOW = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$$(abspath $$($(1)_WORK)) \
+  SYNTH_NETLIST_FILES=$$(abspath $$(BUILD)/$(1)/synth.v) \
+  SDC_FILE=$$(abspath $$($(1)_SDC)) \
+  NUM_CORES=$$(NUM_CORES) $$(PNR_FLOW_ARGS) \
+  -o $$(abspath $$($(1)_RESULTS))/1_2_yosys.v \
+  -o $$(abspath $$($(1)_RESULTS))/1_2_yosys.sdc
+$(1)_CONFIG = flow/$(1)/config.mk
+$(1)_FLOORPLAN_HOOKS ?= $$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl flow/common/scan_*.tcl)
+$(1)_PLACE_HOOKS ?= $$(wildcard flow/$(1)/place.tcl)
+
+$$($(1)_RESULTS)/1_2_yosys.v: $$(BUILD)/$(1)/synth.v
+	mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$$($(1)_RESULTS)/1_2_yosys.sdc: $$($(1)_SDC)
+	mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc $$($(1)_CONFIG)
+	$$($(1)_FLOW) do-1_synth
+
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_FLOORPLAN_HOOKS)
+	$$($(1)_FLOW) do-floorplan
+
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_PLACE_HOOKS)
+	$$($(1)_FLOW) do-place
+
+$$(BUILD)/$(1)/3_place.def: $$($(1)_RESULTS)/3_place.odb $$($(1)_FUNC_SDC) flow/common/place_report.tcl
+	$$($(1)_FLOW) run RUN_SCRIPT=$$(CURDIR)/flow/common/place_report.tcl \
+	  RUN_LOG_NAME_STEM=place_report REPORT_DIR=$$(abspath $$(BUILD)/$(1)) \
+	  REPORT_SDC=$$(abspath $$($(1)_FUNC_SDC))
+
+$$(BUILD)/$(1)/place.png: $$(BUILD)/$(1)/3_place.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen $$($(1)_FLOW) $$(VIEW_FLOW_ARGS) run \
+	  RUN_SCRIPT=$$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
+	  PICTURE_DEF=$$(abspath $$<) PICTURE_FILE=$$(abspath $$@)
+
+.PHONY: $(1)-floorplan $(1)-place $(1)-place-report $(1)-check $(1)-check-test $(1)-flow-clean
+$(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
+$(1)-place: $$($(1)_RESULTS)/3_place.odb
+$(1)-place-report: $$(BUILD)/$(1)/3_place.def $$(BUILD)/$(1)/place.png
+
+$(1)_CHECK_DEF ?= $$(BUILD)/$(1)/3_place.def
+$(1)_CHECK_STAGE ?= place
+
+$(1)-check: $$($(1)_CHECK_DEF)
+	$$($(1)_FLOW) $$(VIEW_FLOW_ARGS) run RUN_SCRIPT=$$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_DEF=$$(abspath $$<) CHECK_STAGE=$$($(1)_CHECK_STAGE)
+
+# The check must fail on a copy with one pin moved off its edge
+$(1)-check-test: $$(BUILD)/$(1)/3_place.def
+	$$($(1)_FLOW) $$(VIEW_FLOW_ARGS) run RUN_SCRIPT=$$(CURDIR)/scripts/check_floorplan_bad.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan_bad CHECK_DEF=$$(abspath $$<) \
+	  BAD_PIN=$$(CHECK_BAD_PIN) BAD_DEF=$$(abspath $$(BUILD)/$(1)/check_bad.def)
+	! $$($(1)_FLOW) $$(VIEW_FLOW_ARGS) run RUN_SCRIPT=$$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan_bad_run CHECK_DEF=$$(abspath $$(BUILD)/$(1)/check_bad.def) \
+	  CHECK_STAGE=place > $$(BUILD)/$(1)/check_bad.log 2>&1
+	grep '^FAIL pin sides' $$(BUILD)/$(1)/check_bad.log
+	@echo "floorplan check failed on the bad copy, as it must"
+
+$(1)-flow-clean:
+	rm -rf $$($(1)_WORK)
+endef
+
+# Abstract views of a placed level, each in a session of its own, since a
+# view written with several corners loaded takes the slow clock-to-output.
+# The level's config.mk names SLOW_, TYPICAL_ and FAST_LIB_FILES.
+VIEW_CORNERS = slow typical fast
+
+define views_level
+$(1)_VIEWS = $$(BUILD)/$(1)/views
+$(1)_VIEW_STAGE ?= 3_place
+$(1)_VIEW_FILES = $$($(1)_VIEWS)/$(1).lef $$(foreach corner,$$(VIEW_CORNERS),$$($(1)_VIEWS)/$(1)_$$(corner).lib)
+
+$$($(1)_VIEWS)/$(1).lef: $$($(1)_RESULTS)/$$($(1)_VIEW_STAGE).odb flow/common/abstract.tcl
+	mkdir -p $$(dir $$@)
+	$$($(1)_FLOW) run CORNERS=slow VIEW_KIND=lef VIEW_DIR=$$(abspath $$(dir $$@)) \
+	  ABSTRACT_STAGE=$$($(1)_VIEW_STAGE) RUN_SCRIPT=$$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_lef
+
+$$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_RESULTS)/$$($(1)_VIEW_STAGE).odb flow/common/abstract.tcl
+	mkdir -p $$(dir $$@)
+	$$($(1)_FLOW) run CORNERS=$$* VIEW_KIND=lib VIEW_DIR=$$(abspath $$(dir $$@)) \
+	  ABSTRACT_STAGE=$$($(1)_VIEW_STAGE) RUN_SCRIPT=$$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$*
+
+.PHONY: $(1)-views
+$(1)-views: $$($(1)_VIEW_FILES)
+endef
+
+# Every level with a flow configuration, then the rules of its own in the
+# other make files of flow/LEVEL/
+FLOW_LEVELS = $(foreach level,$(LEVELS),$(if $(wildcard flow/$(level)/config.mk),$(level)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call views_level,$(level))))
+include $(filter-out %/config.mk,$(wildcard $(addsuffix /*.mk,$(addprefix flow/,$(FLOW_LEVELS)))))
+
+# Pictures for the documents, scaled down from the flow's pictures
+PICTURE_WIDTH = 600
+doc/images/%_place.png: $(BUILD)/%/place.png
+	mkdir -p $(dir $@)
+	magick $< -resize $(PICTURE_WIDTH)x -colors 128 $@
+
+.PHONY: pictures
+pictures: $(foreach level,$(FLOW_LEVELS),doc/images/$(level)_place.png)

@@ -1,0 +1,59 @@
+# Nereid-SOVA top level: eight tiles, sixteen SRAMs and the top logic
+export PLATFORM = asap7
+export DESIGN_NAME = nereid_sova
+export DESIGN_NICKNAME = nereid_sova
+
+TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export FLOW_COMMON := $(abspath $(TOP_DIR)/../common)
+
+# Libraries
+# The tile's views come from its own placed or routed run.
+export TILE_VIEWS ?= $(abspath $(TOP_DIR)/../../build/sova_tile/views)
+SRAMS = fakeram7_64x256 fakeram7_128x64
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/sova_tile.lef $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+SRAM_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/sova_tile_slow.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/sova_tile_fast.lib $(SRAM_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/sova_tile_typical.lib $(SRAM_LIBS)
+
+# Scan flops stay free for sizing once they are swapped in. DFFHQx4 and the
+# flops with a set or reset have no scan twin, and clock gates keep their size.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
+
+# Floorplan
+# Margins in um: SRAM gaps, channels between tile rows, the logic strip in
+# the middle of the spine and the north strip.
+export TOP_SRAM_GAP = 4.5
+export TOP_CHANNEL = 6.0
+export TOP_LOGIC_STRIP = 36.0
+export TOP_NORTH_STRIP = 20.0
+export PRE_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(TOP_DIR)/macros.tcl
+export IO_CONSTRAINTS = $(TOP_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_DIR)/swap.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export MACRO_PLACE_HALO = 1.0 1.0
+
+# Power grid
+# M8 and M9 straps in um, one of each rail per pitch
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export TOP_M8_PITCH = 21.6
+export TOP_M8_WIDTH = 1.6
+export TOP_M8_OFFSET = 4.0
+export TOP_M9_PITCH = 10.8
+export TOP_M9_WIDTH = 1.6
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/grid_rc.tcl
+
+# Placement
+# The bus port paths are wire alone, so the ports get no buffers.
+export DONT_BUFFER_PORTS = 1
+export PLACE_DENSITY = 0.45
+export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/place.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

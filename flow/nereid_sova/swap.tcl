@@ -1,0 +1,9 @@
+# Scan flops in place of plain ones, with the constraints read again
+
+source $::env(FLOW_COMMON)/scan_swap.tcl
+
+# The swap rebuilds every flop, and an exception that names a flop goes
+# with the old instance, so the clock crossings would be timed as paths of
+# one clock from here on. Reading the constraints again binds them to the
+# new flops before the floorplan writes its SDC.
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc
