@@ -1,0 +1,63 @@
+include = "signoff/nereid_sova.limits.toml"
+design = "design.json"
+
+# synth.v is written by the synthesis step and the tile views by the views step. The routed DEF
+# and GDS names of both levels are provisional until the Makefile writes them.
+[files]
+synth = "build/nereid_sova/synth.v"
+def = "build/nereid_sova/final.def"
+gds = "build/nereid_sova/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nereid_sova.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nereid_sova.shift.sdc"]
+
+# SRAMs, with the project's own behavioural models
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+# Hardened tile, placed eight times
+[[macro]]
+name = "sova_tile"
+lef = "build/sova_tile/views/sova_tile.lef"
+gds = "build/sova_tile/final.gds"
+lib = { slow = "build/sova_tile/views/sova_tile_slow.lib", typical = "build/sova_tile/views/sova_tile_typical.lib", fast = "build/sova_tile/views/sova_tile_fast.lib" }
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, asserted at any time and taken through the two-stage synchronizer u_reset.u_core_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "APB reset pin, asserted at any time and taken through the two-stage synchronizer u_reset.u_apb_sync"
+
+# Configuration and status handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfgsync.cfg_req", "u_cfgsync.cfg_ack", "u_cfgsync.sts_req", "u_cfgsync.sts_ack"]
+reason = "four-phase request and acknowledge of the configuration and status handshakes, each through its own sova_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfgsync.cfg_hold", "u_cfgsync.sts_hold"]
+reason = "configuration snapshot and status word, held while their request is up and taken on the synchronized request"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the top segments to the tile chains after global placement"
