@@ -10,3 +10,12 @@ PNR_FLOW_ARGS = OPENROAD_EXE=$(PNR_TOOL_EXE)
 
 # Pictures and the floorplan check read DEF in open OpenROAD
 VIEW_FLOW_ARGS = OPENROAD_EXE=$(shell command -v openroad)
+
+# The tools come with the machine; stop early where one is missing
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL_EXE); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@$(SYNTH_TOOL) --version
+	@$(PNR_TOOL_EXE) -version
