@@ -1,6 +1,7 @@
 # Nereid-SOVA build: synthesis and the staged layout flow of each level
 
 include tools/tools.mk
+.DEFAULT_GOAL := all
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
@@ -147,3 +148,30 @@ doc/images/%_place.png: $(BUILD)/%/place.png
 
 .PHONY: pictures
 pictures: $(foreach level,$(FLOW_LEVELS),doc/images/$(level)_place.png)
+
+# Continuous integration
+# Function at both levels (mutants from the top, whose draw covers the tile's
+# modules too), then each level placed at full size and held to its
+# constraints and floorplan targets. The checks of each signoff run stay in
+# their own folder, since a run empties its folder.
+CI_OUT = $(BUILD)/ci
+
+.PHONY: ci model-test function-check early-check
+# The committed cases must be what the generator writes now
+model-test:
+	python3 model/test_stream.py
+	rm -rf $(CI_OUT)/cases
+	python3 tests/gen_cases.py --out $(CI_OUT)/cases
+	diff -r tests/cases $(CI_OUT)/cases
+
+function-check:
+	signoff lock
+	signoff run signoff/sova_tile.toml --only lock,design,bench --out $(CI_OUT)/sova_tile-function
+	signoff run signoff/nereid_sova.toml --only lock,design,bench,mutants --out $(CI_OUT)/nereid_sova-function
+
+early-check: sova_tile-place-report sova_tile-check sova_tile-check-test sova_tile-views \
+  nereid_sova-place-report nereid_sova-check
+	signoff run signoff/sova_tile.toml --early $(BUILD)/sova_tile/3_place.def --out $(CI_OUT)/sova_tile-early
+	signoff run signoff/nereid_sova.toml --early $(BUILD)/nereid_sova/3_place.def --out $(CI_OUT)/nereid_sova-early
+
+ci: tools-check model-test function-check early-check
