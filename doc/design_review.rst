@@ -6,7 +6,7 @@ The plan was reviewed against the requirements before design work, and a
 second set of cases was worked through the plan later. Each row gives the
 failing case, its severity, the fix that the specification now holds, and the
 bench run or script that covers it. Bench runs are named by their
-``+test=`` plusarg.
+``+case=`` plusarg.
 
 First review
 ============
@@ -55,7 +55,7 @@ First review
      - medium
      - Symbols before the sync word are absent and their branch metrics are
        zero, in the RTL and the model.
-     - ``sync``, ``reset_core``, ``break``
+     - ``sync``, ``core_reset``, ``min_resets``
    * - DR-6
      - Gated bus stages mixed gated and free clock branches over the port
        registers and missed the enable setup.
@@ -76,7 +76,7 @@ First review
        reliabilities at 7.
      - medium
      - A programmed right shift of 0 to 3 before saturation.
-     - ``saturate``
+     - ``saturation``
    * - DR-9
      - At COPIES 5 two pairs' collector words finish in the same cycle and
        the tile has one output.
@@ -136,10 +136,10 @@ Second review
      - medium
      - Reliability data is taken as zero where ``rel_in_valid`` is low, in
        the RTL and the model.
-     - ``break``, ``workload``
+     - ``sync`` (stream breaks), ``workload``
    * - R2-4
      - The number format of samples and levels was not stated. Read as
        unsigned, a sample of -1 against a level of +1 gave 63 in place of 2.
      - medium
      - Samples and levels are two's complement, with a 9-bit difference.
-     - ``saturate``
+     - ``saturation``
