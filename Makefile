@@ -1,6 +1,6 @@
 # Nereid-SOVA build: synthesis and the staged layout flow of each level
 
-include tools/tools.mk
+include tools/tools.mk $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 .DEFAULT_GOAL := all
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -175,3 +175,6 @@ early-check: sova_tile-place-report sova_tile-check sova_tile-check-test sova_ti
 	signoff run signoff/nereid_sova.toml --early $(BUILD)/nereid_sova/3_place.def --out $(CI_OUT)/nereid_sova-early
 
 ci: tools-check model-test function-check early-check
+
+# The project's own checks
+-include scripts/checks.mk
