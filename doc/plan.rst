@@ -494,9 +494,12 @@ Clock      Port     ``func``    ``shift``   Reaches
 ``pclk``   pclk     10 ns       10 ns       APB registers, APB-side handshakes
 =========  =======  ==========  ==========  ==================================
 
-The clocks are asynchronous. Uncertainty is 21 ps for setup and 10 ps for
-hold in every mode, with 5% OCV. The mode ``func`` has ``scan_en`` at 0 and
-``shift`` has it at 1.
+The clocks are asynchronous in ``func``. Uncertainty is 21 ps for setup and
+10 ps for hold in every mode, with 5% OCV. The mode ``func`` has ``scan_en``
+at 0 and ``shift`` has it at 1. In ``shift`` the tester drives ``clk`` and
+``pclk`` in phase at 100 MHz, so the constraints time the two clocks together
+there and the lockup latch between the ``clk`` and ``pclk`` scan segments gets
+a real hold check.
 
 Every signal between the clocks goes through ``sova_cfgsync``: the two
 handshakes carry a request and an acknowledge, each through a two-stage
