@@ -52,11 +52,6 @@ module sova_capture
   // Last insertion of an accepted block, counted from the cycle after acceptance
   localparam int DRAIN_CYCLES = 95;
 
-  // First chunk of the window in {stage A, stage B} for each start chunk
-  function automatic int window_start(int align);
-    return (align < 3) ? align + CHUNKS - 1 : align - 1;
-  endfunction
-
   // Bus stage A
   logic [BUS-1:0] smp_a_data;
   logic           smp_a_valid;
@@ -341,16 +336,26 @@ module sova_capture
   end
 
   // Window extraction
-  logic [2*BUS-1:0]  stages;
-  logic [WINDOW-1:0] window;
-  logic [255:0]      window_second;
+  logic [2*BUS-1:0]               stages;
+  logic [CHUNKS-1:0][WINDOW-1:0]  window_at;
+  logic [WINDOW-1:0]              window;
+  logic [255:0]                   window_second;
 
   assign stages = {smp_a_data, smp_b_data};
+
+  // Each select gets its own constant first chunk in {stage A, stage B}. With
+  // a function call in the part-select base, Verilator's line-coverage build
+  // took the base of the previous loop pass and cut every window a chunk low.
+  for (genvar align = 0; align < CHUNKS; align++) begin : g_window
+    localparam int FIRST = (align < 3) ? align + CHUNKS - 1 : align - 1;
+
+    assign window_at[align] = {WINDOW{complete[align]}} & stages[FIRST*CHUNK +: WINDOW];
+  end
 
   always_comb begin
     window = '0;
     for (int align = 0; align < CHUNKS; align++) begin
-      window = window | ({WINDOW{complete[align]}} & stages[window_start(align)*CHUNK +: WINDOW]);
+      window = window | window_at[align];
     end
   end
 

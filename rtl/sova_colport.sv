@@ -53,10 +53,18 @@ module sova_colport
       .gated_clk   (entry_clk)
     );
 
+    // Each entry is its own register, because Verilator flags one array
+    // written under several gated clocks as MULTIDRIVEN.
+    logic [6:0]  addr_q;
+    logic [63:0] data_q;
+
     always_ff @(posedge entry_clk) begin
-      queue_addr[entry] <= col_addr;
-      queue_data[entry] <= col_data;
+      addr_q <= col_addr;
+      data_q <= col_data;
     end
+
+    assign queue_addr[entry] = addr_q;
+    assign queue_data[entry] = data_q;
   end
 
   always_ff @(posedge clk) begin
@@ -182,9 +190,13 @@ module sova_colport
       .gated_clk   (word_clk)
     );
 
+    logic [63:0] word_q;
+
     always_ff @(posedge word_clk) begin
-      staged_word[word] <= forward_hit ? forward_data : sram_rdata;
+      word_q <= forward_hit ? forward_data : sram_rdata;
     end
+
+    assign staged_word[word] = word_q;
   end
 
   assign staged = {staged_word[3], staged_word[2], staged_word[1], staged_word[0]};
