@@ -4,20 +4,33 @@ cov-1: first coverage run
 ``signoff run --only coverage,mutants`` at fccb0f1 passed mutants (27 of 30
 and 16 of 20 caught) but could not measure coverage: in its coverage build
 (Verilator with ``--coverage-line``) the ``workload`` case failed at cycle
-696, where a collector block was inserted with its two chunks in each
-other's place::
+696, where a collector block was inserted with its two chunks out of place::
 
     ERROR cycle 696 rel_out_data chunk 2: ff77f7ff..., expected ffffff77...
     ERROR cycle 696 rel_out_data chunk 3: ffffff77..., expected f777f7f7...
 
-The same build without coverage passes all twelve cases, and probes of the
-dispatch and collector read requests show the same events in both builds, so
-the difference lies in the staging registers of ``sova_colport``, which sit
-behind clock gates. Replacing the clock gate model's latch by a flop did not
-change the failure. One cause was found and fixed: the collector queue
-entries and staging words were elements of one array written under several
-gated clocks, which the simulator orders as one variable (its MULTIDRIVEN
-warning). They are now registers of their own. The failure stayed, and its
-cause is still open.
+Every other case failed the same way in that build, and all passed without
+coverage. Probes at the negative edge, compared between the two builds, put
+the first difference in ``sova_capture``: the stages and completion selects
+agreed, but the extracted window at start chunk 2 was
+``stages[5*128 +: 512]`` in place of ``stages[6*128 +: 512]``. The select
+called a function in its part-select base inside an unrolled loop. Coverage
+adds counters to the function's ternary, so the base no longer folds to a
+constant, and the generated C++ reads the temporary that holds it before the
+statement that writes it, so each start chunk used the previous pass's base.
+A 25-line module reproduces it with ``--coverage-line`` only.
 
-Coverage is not yet measured. It is required from RTL freeze on.
+Fix (commit after 46ef934): each start chunk gets its own constant select in a
+generate block. The synthesized netlist is byte-identical. A first guess, the
+collector arrays written under several gated clocks, was also changed, which
+clears Verilator's MULTIDRIVEN warning but was not the cause.
+
+========================  ==============  =============
+Figure                    before          after
+========================  ==============  =============
+coverage-build cases      0 of 12 pass    12 of 12 pass
+lines covered             not measured    100% (703)
+branches covered          not measured    100% (293)
+========================  ==============  =============
+
+Toggle coverage was not run; it is not required for hand-written RTL.
