@@ -52,8 +52,12 @@ $(1)_FLOW = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
   -o $$(abspath $$($(1)_RESULTS))/1_2_yosys.v \
   -o $$(abspath $$($(1)_RESULTS))/1_2_yosys.sdc
 $(1)_CONFIG = flow/$(1)/config.mk
-$(1)_FLOORPLAN_HOOKS ?= $$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl flow/common/scan_*.tcl)
-$(1)_PLACE_HOOKS ?= $$(wildcard flow/$(1)/place.tcl)
+$(1)_FLOORPLAN_HOOKS ?= $$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl \
+  flow/common/scan_swap.tcl flow/common/scan_twin.tcl)
+$(1)_PLACE_HOOKS ?= $$(wildcard flow/$(1)/place.tcl flow/common/scan_stitch.tcl)
+$(1)_CTS_HOOKS ?= $$(wildcard flow/$(1)/clock*.tcl flow/common/clock_*.tcl)
+$(1)_ROUTE_HOOKS ?= $$(wildcard flow/$(1)/route*.tcl flow/common/route_*.tcl)
+$(1)_ECO_SCRIPT ?= flow/common/eco.tcl
 
 $$($(1)_RESULTS)/1_2_yosys.v: $$(BUILD)/$(1)/synth.v
 	mkdir -p $$(dir $$@)
@@ -72,6 +76,36 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_FLOORPLAN
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_PLACE_HOOKS)
 	$$($(1)_FLOW) do-place
 
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$($(1)_CTS_HOOKS)
+	$$($(1)_FLOW) do-cts
+
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$($(1)_ROUTE_HOOKS)
+	$$($(1)_FLOW) do-grt
+
+$$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_1_grt.odb
+	$$($(1)_FLOW) do-5_2_route do-5_3_fillcell
+
+# The ECO works on the filled database and stands in for the stock copy
+# of it as 5_route, so the finishing steps read its result.
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_3_fillcell.odb $$($(1)_ECO_SCRIPT)
+	$$($(1)_FLOW) run RUN_SCRIPT=$$(CURDIR)/$$($(1)_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco
+	cp $$($(1)_RESULTS)/5_4_eco.odb $$@
+	cp $$($(1)_RESULTS)/5_4_eco.sdc $$($(1)_RESULTS)/5_route.sdc
+
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
+	$$($(1)_FLOW) do-finish
+
+$$(BUILD)/$(1)/final.def: $$($(1)_RESULTS)/6_final.odb
+	cp $$($(1)_RESULTS)/6_final.def $$@
+
+$$(BUILD)/$(1)/final.v: $$($(1)_RESULTS)/6_final.odb
+	cp $$($(1)_RESULTS)/6_final.v $$@
+
+# Pin shapes go onto the drawing layers too, where the level above meets them
+$$(BUILD)/$(1)/final.gds: $$($(1)_RESULTS)/6_final.odb flow/common/gds_pins.py
+	$$($(1)_FLOW) do-gds
+	klayout -zz -rd input=$$($(1)_RESULTS)/6_final.gds -rd output=$$@ -r flow/common/gds_pins.py
+
 $$(BUILD)/$(1)/3_place.def: $$($(1)_RESULTS)/3_place.odb $$($(1)_FUNC_SDC) flow/common/place_report.tcl
 	$$($(1)_FLOW) run RUN_SCRIPT=$$(CURDIR)/flow/common/place_report.tcl \
 	  RUN_LOG_NAME_STEM=place_report REPORT_DIR=$$(abspath $$(BUILD)/$(1)) \
@@ -82,10 +116,15 @@ $$(BUILD)/$(1)/place.png: $$(BUILD)/$(1)/3_place.def flow/common/picture.tcl
 	  RUN_SCRIPT=$$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
 	  PICTURE_DEF=$$(abspath $$<) PICTURE_FILE=$$(abspath $$@)
 
-.PHONY: $(1)-floorplan $(1)-place $(1)-place-report $(1)-check $(1)-check-test $(1)-flow-clean
+.PHONY: $(1)-floorplan $(1)-place $(1)-place-report $(1)-cts $(1)-grt $(1)-route $(1)-final \
+  $(1)-check $(1)-check-test $(1)-flow-clean
 $(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
 $(1)-place: $$($(1)_RESULTS)/3_place.odb
 $(1)-place-report: $$(BUILD)/$(1)/3_place.def $$(BUILD)/$(1)/place.png
+$(1)-cts: $$($(1)_RESULTS)/4_cts.odb
+$(1)-grt: $$($(1)_RESULTS)/5_1_grt.odb
+$(1)-route: $$($(1)_RESULTS)/5_route.odb
+$(1)-final: $$(BUILD)/$(1)/final.def $$(BUILD)/$(1)/final.v $$(BUILD)/$(1)/final.gds
 
 $(1)_CHECK_DEF ?= $$(BUILD)/$(1)/3_place.def
 $(1)_CHECK_STAGE ?= place
@@ -167,7 +206,7 @@ model-test:
 function-check:
 	signoff lock
 	signoff run signoff/sova_tile.toml --only lock,design,bench --out $(CI_OUT)/sova_tile-function
-	signoff run signoff/nereid_sova.toml --only lock,design,bench,mutants --out $(CI_OUT)/nereid_sova-function
+	signoff run signoff/nereid_sova.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/nereid_sova-function
 
 early-check: sova_tile-place-report sova_tile-check sova_tile-check-test sova_tile-views \
   nereid_sova-place-report nereid_sova-check
