@@ -13,6 +13,7 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
 from model import registers as reg  # noqa: E402
+from model import trellis  # noqa: E402
 from model.stream import CHUNKS, Copy, Word  # noqa: E402
 
 FORMAT = 1
@@ -165,6 +166,21 @@ def pam4_chunks(rng, count, main, post, sigma):
             previous = symbol
         chunks.append(bytes(chunk))
     return chunks
+
+
+def warm_up_window(rng, levels, shift, main, post, sigma):
+    """Four PAM4 chunks whose reliabilities change whenever the forward warm-up chunk does."""
+    levels = [level & 0xFF for level in levels]
+    while True:
+        chunks = pam4_chunks(rng, 4, main, post, sigma)
+        samples = list(b"".join(chunks))
+        reference = trellis.window_reliabilities(samples, levels, shift)
+        changed = True
+        for other in pam4_chunks(rng, 4, main, post, sigma):
+            trial = list(other) + samples[16:]
+            changed = changed and trellis.window_reliabilities(trial, levels, shift) != reference
+        if changed:
+            return chunks
 
 
 def random_chunks(rng, count, values=None):
@@ -685,6 +701,12 @@ def release_cycle(case, pulse):
     return pclk_fall(pulse.first + pulse.length) // PERIOD
 
 
+def apb_exit(case, pulse):
+    """Cycle in which the APB side leaves reset, two pclk edges after presetn rises."""
+    reset_timing(case)
+    return cycle_at(pclk_rise(pulse.first + pulse.length + 2))
+
+
 def every(start, stop, step=16):
     return list(range(start, stop, step))
 
@@ -741,7 +763,7 @@ def case_copies8():
 
 @register
 def case_core_reset():
-    case = new_case("core_reset", 3450, 31, "core reset alone in mid-traffic and while idle")
+    case = new_case("core_reset", 6350, 31, "core reset alone in mid-traffic and while idle")
     source = Source(pam4_chunks(case.rng, 1500, 30, -8, 9.0))
     startup(case)
     case.configure(case.release, copies=4, phase=2, shift=3, levels=ISI_NEGATIVE)
@@ -763,6 +785,41 @@ def case_core_reset():
     case.core_reset(2550, 8)
     for address in reg.COUNTERS:
         case.read(3350, address)
+
+    # Resets just after a window read. The rotation restarts with the reset,
+    # so blocks 2 to 30 of the next grid are the first blocks of pair 0 in
+    # tiles 0 to 7, and their windows are chosen to depend on the warm-up
+    # chunk that is loaded first. Before each reset the tiles are quiet but
+    # for the second block of pair 0, 2 cycles apart from tile to tile. Each
+    # reset reaches the top 13 to 18 cycles after S in two or three tiles,
+    # after the answer to their first window read and before the second.
+    def first_blocks(sync):
+        case.stream(sync - 20, sync + 13, source, syncs=[sync])
+        for block in range(2, 31, 4):
+            first = 2 * block - 1
+            chunks = warm_up_window(case.rng, ISI_NEGATIVE, 3, 30, -8, 9.0)
+            for number, chunk in enumerate(chunks):
+                word = sync + (first + number) // CHUNKS
+                samples = list(case.words[word].smp_data)
+                samples[(first + number) % CHUNKS] = chunk
+                case.set_samples(word, tuple(samples))
+
+    def paired_syncs(start, count):
+        for number in range(count):
+            case.stream(start + 2 * number, start + 2 * number + 2, source, syncs=[start + 2 * number])
+
+    sync = 3650
+    for reach in (16, 20, 24, 28, 32):
+        first_blocks(sync)
+        paired_syncs(sync + 80, 24)
+        second = sync + 200
+        paired_syncs(second, 8)
+        start = second + 1 + 2
+        case.core_reset(start + reach - 3, 8)
+        sync = start + reach + 5 + 200
+    first_blocks(sync)
+    for address in reg.COUNTERS:
+        case.read(sync + 300, address)
     return case
 
 
@@ -837,16 +894,38 @@ def case_sweep_core():
 @register
 def case_sweep_apb():
     offsets = list(range(0, 100, 10))
-    case = new_case("sweep_apb", 500 + 350 * len(offsets) + 200, 71,
-                    "APB reset swept across a configuration handshake")
+    starts = list(range(8, 28, 2))
+    traffic = 500 + 350 * len(offsets) + 50
+    case = new_case("sweep_apb", traffic + 700 * len(starts) + 500, 71,
+                    "APB reset swept across a configuration handshake and across the start of the grid")
     source = Source(pam4_chunks(case.rng, 1500, 28, 7, 9.0))
     startup(case)
     case.configure(case.release)
-    case.stream(30, case.cycles - 150, source, syncs=every(300, case.cycles - 150))
+    case.stream(30, traffic, source, syncs=every(300, traffic))
     for number, offset in enumerate(offsets):
         write = case.write(500 + 350 * number, reg.CTRL, 1)
         pulse = case.apb_reset(completion(case, write) + offset, 4)
         case.write(release_cycle(case, pulse), reg.CTRL, 1)
+
+    # Capture runs with SHIFT 0 on a stopped grid, so nothing is in flight,
+    # and the grid starts 8 to 26 cycles after the APB side leaves reset,
+    # close to the arrival of the reset configuration. A block tested just
+    # before that arrival must still finish on SHIFT 0.
+    disable = case.write(traffic + 10, reg.CTRL, 0)
+    idle = idle_reached(case, completion(case, disable))
+    case.write(idle, reg.SCALE, 0)
+    enable = case.write(idle, reg.CTRL, 1)
+    at = completion(case, enable) + 200
+    for start in starts:
+        pulse = case.apb_reset(at, 4)
+        sync = apb_exit(case, pulse) + start
+        case.stream(sync, sync + 3, source, syncs=[sync])
+        idle = idle_reached(case, sync + 3)
+        case.write(idle, reg.SCALE, 0)
+        enable = case.write(idle, reg.CTRL, 1)
+        at = completion(case, enable) + 200
+    if at > case.cycles - 100:
+        raise SystemExit(f"sweep_apb: needs {at + 100} cycles")
     return case
 
 
@@ -884,7 +963,7 @@ def case_config(tweak=0):
 
 @register
 def case_sync():
-    case = new_case("sync", 2200, 91, "syncs on and off the grid, breaks, absent warm-up, busy pairs")
+    case = new_case("sync", 3150, 91, "syncs on and off the grid, breaks, absent warm-up, busy pairs")
     source = Source(pam4_chunks(case.rng, 1500, 28, 7, 9.0))
     extreme = random_chunks(case.rng, 16, (-128, 127))
     startup(case)
@@ -924,8 +1003,23 @@ def case_sync():
     case.stream(resume, resume + 600, source, syncs=[resume])
     case.set_samples(resume - 1, tuple(extreme[2 * CHUNKS:3 * CHUNKS]))
     case.read(resume + 300, reg.STATUS)
+
+    # Bursts of eight realigning syncs give every tile blocks 8 to 20 cycles
+    # apart, so the words of up to three blocks meet in its collector queue.
+    burst = resume + 720
+    for offsets in ((0, 20, 36), (0, 18, 33), (0, 8, 21, 37)):
+        for offset in offsets:
+            for t in range(burst + offset, burst + offset + 8):
+                case.stream(t, t + 1, source, syncs=[t])
+        burst += 160
+
+    # Syncs in two words of every three give 32 candidates every 48 cycles,
+    # so every pair accepts a block exactly 48 cycles after its last one.
+    spaced = burst + 40
+    syncs = [t for t in range(spaced, spaced + 150) if (t - spaced) % 3 != 2]
+    case.stream(spaced, spaced + 150, source, syncs=syncs)
     for address in reg.COUNTERS:
-        case.read(2100, address)
+        case.read(spaced + 350, address)
     return case
 
 
