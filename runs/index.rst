@@ -87,6 +87,17 @@ until a level is routed. Each run has a record beside this page.
      - 
      - 
      - 
+   * - mut-1
+     - 84d640d
+     - nereid_sova
+     - RTL mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ci-1
      - 4a0312b
      - sova_tile
