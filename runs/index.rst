@@ -120,3 +120,14 @@ until a level is routed. Each run has a record beside this page.
      - 
      - 7,880
      - 45,823
+   * - ci-2
+     - ba4785b
+     - both
+     - placement
+     - as ci-1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
