@@ -95,6 +95,12 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports presetn] -t
 # presetn has no fixed phase to pclk, so its hold check is cut.
 set_false_path -hold -from [get_ports presetn] -to [get_pins u_reset.u_apb_sync.first_stage*/D]
 
+# presetn also enters a clk synchronizer, which keeps the core from taking snapshots during the
+# APB reset.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports presetn] -to [get_pins u_reset.u_apb_core_sync.first_stage*/D]
+# presetn has no fixed phase to clk, so its hold check is cut.
+set_false_path -hold -from [get_ports presetn] -to [get_pins u_reset.u_apb_core_sync.first_stage*/D]
+
 # Configuration handshake
 # The APB side's request enters a clk synchronizer.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_cfgsync.cfg_req*] -to [get_pins u_cfgsync.u_cfg_req_sync.first_stage*/D]
@@ -128,3 +134,17 @@ set_false_path -hold -from [get_cells u_cfgsync.sts_ack*] -to [get_pins u_cfgsyn
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_cfgsync.sts_hold*] -to [get_pins {u_cfgsync.status_*/D u_cfgsync.cfg_pending*/D}]
 # The status word is stable whenever the APB side samples it, so its hold check is cut.
 set_false_path -hold -from [get_cells u_cfgsync.sts_hold*] -to [get_pins {u_cfgsync.status_*/D u_cfgsync.cfg_pending*/D}]
+
+# Scan paths between the clocks
+# One chain leads with the pclk segment, so its scan_in port reaches a pclk flop, and the segment
+# ends in the lockup latch scan_lockup, which feeds a clk flop. In func scan_en is 0, so no flop
+# takes its SI pin and these paths carry nothing, and the two functional periods have no common
+# edge to time them by. In shift both clocks are the tester's one clock and the paths are timed.
+# The latch exists only once the layout flow has stitched the chains.
+if {![info exists macro_scan_en] || !$macro_scan_en} {
+    set_false_path -from [get_ports scan_in*] -to [get_clocks pclk]
+    set scan_lockup [get_cells -quiet scan_lockup]
+    if {[llength $scan_lockup]} {
+        set_false_path -from $scan_lockup -to [get_clocks clk]
+    }
+}

@@ -84,6 +84,9 @@ flops of its own clock, and the macro's behaviour follows the delayed copy:
   While it is active ``apb_ready`` is 0, so an access that starts in the first
   ``pclk`` cycle after ``presetn`` rises waits until the APB side has left
   reset and then completes normally.
+* The core takes no configuration snapshot while ``presetn``, delayed by two
+  ``clk`` flops, is low. A snapshot still in flight when ``presetn`` falls is
+  dropped, and the one sent after the APB reset carries the reset values.
 
 The minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4 ``pclk`` cycles
 for ``presetn``.

@@ -484,6 +484,14 @@ An APB reset alone leaves traffic running. The snapshot that follows carries
 ENABLE 0 and the reset configuration, so the core stops capture at the next
 block, drains, and takes the reset levels once idle.
 
+The core also takes ``presetn`` through a two-stage synchronizer of ``clk``
+and takes no snapshot while it sees it low. Until the APB reset has acted, the
+APB side runs from its power-up state and may raise a request with random
+data. When both resets start together at their minimum lengths, the core
+leaves reset about 8 ns in, long before ``presetn`` rises at 40 ns, so the
+only snapshot it can take is the one that the APB side sends after its own
+reset.
+
 Clocks and modes
 ================
 

@@ -35,6 +35,7 @@ module nereid_sova
   // Resets
   logic core_rst_n;
   logic apb_rst_n;
+  logic apb_up;
 
   sova_reset u_reset (
     .clk        (clk),
@@ -42,7 +43,8 @@ module nereid_sova
     .pclk       (pclk),
     .presetn    (presetn),
     .core_rst_n (core_rst_n),
-    .apb_rst_n  (apb_rst_n)
+    .apb_rst_n  (apb_rst_n),
+    .apb_up     (apb_up)
   );
 
   // APB registers
@@ -118,6 +120,7 @@ module nereid_sova
     .status_realign    (status_realign),
     .clk               (clk),
     .core_rst_n        (core_rst_n),
+    .apb_up            (apb_up),
     .drained           (drained),
     .grid_running      (grid_running),
     .count_accepted    (count_accepted),

@@ -440,10 +440,32 @@ module sova_capture
   assign count_drop_busy = {count_part[2][3], count_part[2][2], count_part[2][1], count_part[2][0]};
   assign count_realign = {count_part[3][3], count_part[3][2], count_part[3][1], count_part[3][0]};
 
+`ifndef SYNTHESIS
+  // A random power-up can leave a few inactive values in the reset pipeline
+  // before the reset arrives, so the checks start once it has held for four
+  // edges.
+  logic [1:0] reset_edges;
+  logic       checks_on;
+
+  initial begin
+    reset_edges = 2'd0;
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_edges <= reset_edges + 2'd1;
+      checks_on <= checks_on || reset_edges == 2'd3;
+    end else begin
+      reset_edges <= 2'd0;
+    end
+  end
+
   // At most one owned completion per cycle
-  completion_single: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(complete));
+  completion_single: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) $onehot0(complete));
 
   // A slot comes back after 256 completions, so one completion a cycle and one rotation step each keep it free for 256 cycles
-  rotation_step: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n) |-> rotation == $past(rotation) + 8'($past(completing)));
+  rotation_step: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) $past(rst_n) |-> rotation == $past(rotation) + 8'($past(completing)));
+`endif
 
 endmodule

@@ -28,6 +28,7 @@ module sova_cfgsync
 
   input  logic         clk,
   input  logic         core_rst_n,
+  input  logic         apb_up,
   input  logic         drained,
   input  logic         grid_running,
   input  logic [31:0]  count_accepted,
@@ -115,7 +116,10 @@ module sova_cfgsync
   logic [FIELDS-1:0] snap_fields;
   logic              want;
 
-  assign cfg_take = cfg_req_sync & ~cfg_ack;
+  // Requests count only while presetn is seen high. Until the APB reset has
+  // acted, the APB side runs from its power-up state and could send a random
+  // snapshot to a core that left its own reset first.
+  assign cfg_take = cfg_req_sync & ~cfg_ack & apb_up;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -123,7 +127,7 @@ module sova_cfgsync
       want <= 1'b1;
       snap_enable <= 1'b0;
     end else begin
-      cfg_ack <= cfg_req_sync;
+      cfg_ack <= cfg_req_sync & apb_up;
       if (cfg_take) begin
         want <= 1'b0;
         snap_enable <= cfg_hold[FIELDS];

@@ -201,8 +201,30 @@ module sova_colport
 
   assign staged = {staged_word[3], staged_word[2], staged_word[1], staged_word[0]};
 
-  queue_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(col_valid && queue_full[queue_tail] && !(queue_pop && queue_head == queue_tail)));
+`ifndef SYNTHESIS
+  // A random power-up can leave a few inactive values in the reset pipeline
+  // before the reset arrives, so the checks start once it has held for four
+  // edges.
+  logic [1:0] reset_edges;
+  logic       checks_on;
 
-  reads_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(col_rd_valid && |read_step));
+  initial begin
+    reset_edges = 2'd0;
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_edges <= reset_edges + 2'd1;
+      checks_on <= checks_on || reset_edges == 2'd3;
+    end else begin
+      reset_edges <= 2'd0;
+    end
+  end
+
+  queue_no_overflow: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(col_valid && queue_full[queue_tail] && !(queue_pop && queue_head == queue_tail)));
+
+  reads_apart: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(col_rd_valid && |read_step));
+`endif
 
 endmodule

@@ -136,15 +136,37 @@ module sova_dispatch
     end
   end
 
+`ifndef SYNTHESIS
+  // A random power-up can leave a few inactive values in the reset pipeline
+  // before the reset arrives, so the checks start once it has held for four
+  // edges.
+  logic [1:0] reset_edges;
+  logic       checks_on;
+
+  initial begin
+    reset_edges = 2'd0;
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_edges <= reset_edges + 2'd1;
+      checks_on <= checks_on || reset_edges == 2'd3;
+    end else begin
+      reset_edges <= 2'd0;
+    end
+  end
+
   // A read answer matches an outstanding request and comes within its
   // window, and a tag is not reused while its request is open
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
                    valid_q && !start_q |-> outstanding[tag_q]);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
                    !early);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
                    issue_valid[11] |-> !outstanding[issue_tag[11]] || answered[issue_tag[11]]);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
                    wrq_valid |-> !outstanding[wrq_tag]);
+`endif
 
 endmodule

@@ -114,8 +114,30 @@ module sova_insert
 
   assign insert_chunk = low_place | high_place;
 
-  single_tile: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(tile_select));
+`ifndef SYNTHESIS
+  // A random power-up can leave a few inactive values in the reset pipeline
+  // before the reset arrives, so the checks start once it has held for four
+  // edges.
+  logic [1:0] reset_edges;
+  logic       checks_on;
 
-  apart_chunks: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (low_place & high_place) == '0);
+  initial begin
+    reset_edges = 2'd0;
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_edges <= reset_edges + 2'd1;
+      checks_on <= checks_on || reset_edges == 2'd3;
+    end else begin
+      reset_edges <= 2'd0;
+    end
+  end
+
+  single_tile: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) $onehot0(tile_select));
+
+  apart_chunks: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) (low_place & high_place) == '0);
+`endif
 
 endmodule

@@ -39,7 +39,29 @@ module sova_pack (
     end
   end
 
+`ifndef SYNTHESIS
+  // A random power-up can leave a few inactive values in the reset pipeline
+  // before the reset arrives, so the checks start once it has held for four
+  // edges.
+  logic [1:0] reset_edges;
+  logic       checks_on;
+
+  initial begin
+    reset_edges = 2'd0;
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_edges <= reset_edges + 2'd1;
+      checks_on <= checks_on || reset_edges == 2'd3;
+    end else begin
+      reset_edges <= 2'd0;
+    end
+  end
+
   // At most one waiting word
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) complete |-> !valid || grant);
+  assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) complete |-> !valid || grant);
+`endif
 
 endmodule

@@ -383,34 +383,56 @@ module sova_pair
     end
   end
 
+`ifndef SYNTHESIS
+  // A random power-up can leave a few inactive values in the reset pipeline
+  // before the reset arrives, so the checks start once it has held for four
+  // edges.
+  logic [1:0] reset_edges;
+  logic       checks_on;
+
+  initial begin
+    reset_edges = 2'd0;
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_edges <= reset_edges + 2'd1;
+      checks_on <= checks_on || reset_edges == 2'd3;
+    end else begin
+      reset_edges <= 2'd0;
+    end
+  end
+
   // Every chunk register is loaded before its first use
-  assert property (@(posedge gated_clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge gated_clk) disable iff (!checks_on || reset !== 1'b0)
                    forward_reading |-> forward_full[forward_register]);
-  assert property (@(posedge gated_clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge gated_clk) disable iff (!checks_on || reset !== 1'b0)
                    backward_reading |-> backward_full[backward_register]);
 
   // No chunk register is overwritten while in use
-  assert property (@(posedge gated_clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge gated_clk) disable iff (!checks_on || reset !== 1'b0)
                    forward_load[0] |-> !forward_full[0] || forward_done[0]);
-  assert property (@(posedge gated_clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge gated_clk) disable iff (!checks_on || reset !== 1'b0)
                    forward_load[1] |-> !forward_full[1] || forward_done[1]);
-  assert property (@(posedge gated_clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge gated_clk) disable iff (!checks_on || reset !== 1'b0)
                    backward_load[0] |-> !backward_full[0] || backward_done[0]);
-  assert property (@(posedge gated_clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge gated_clk) disable iff (!checks_on || reset !== 1'b0)
                    backward_load[1] |-> !backward_full[1] || backward_done[1]);
 
   // One block per unit at a time, and one open request per channel
-  assert property (@(posedge gated_clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge gated_clk) disable iff (!checks_on || reset !== 1'b0)
                    start |-> !forward_active || forward_last);
-  assert property (@(posedge gated_clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge gated_clk) disable iff (!checks_on || reset !== 1'b0)
                    store_start |-> !store_active);
-  assert property (@(posedge gated_clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge gated_clk) disable iff (!checks_on || reset !== 1'b0)
                    backward_start |-> !backward_active);
-  assert property (@(posedge gated_clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge gated_clk) disable iff (!checks_on || reset !== 1'b0)
                    merge_start |-> !merge_active && stage_active == 3'd0);
-  assert property (@(posedge gated_clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge gated_clk) disable iff (!checks_on || reset !== 1'b0)
                    event_valid[0] |-> !pending_valid[0]);
-  assert property (@(posedge gated_clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge gated_clk) disable iff (!checks_on || reset !== 1'b0)
                    event_valid[1] |-> !pending_valid[1]);
+`endif
 
 endmodule

@@ -5,7 +5,8 @@ module sova_reset (
   input  logic pclk,
   input  logic presetn,
   output logic core_rst_n,
-  output logic apb_rst_n
+  output logic apb_rst_n,
+  output logic apb_up
 );
 
   logic core_sync_n;
@@ -26,6 +27,13 @@ module sova_reset (
     .clk      (pclk),
     .async_in (presetn),
     .sync_out (apb_rst_n)
+  );
+
+  // APB reset as the core sees it
+  sova_sync u_apb_core_sync (
+    .clk      (clk),
+    .async_in (presetn),
+    .sync_out (apb_up)
   );
 
 endmodule

@@ -154,16 +154,38 @@ module sova_winport
   assign win_tag = data_tag;
   assign win_data = start ? start_data : data_word;
 
-  queue_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(queue_push && queue_count == 3'(QUEUE_DEPTH) && !queue_pop));
+`ifndef SYNTHESIS
+  // A random power-up can leave a few inactive values in the reset pipeline
+  // before the reset arrives, so the checks start once it has held for four
+  // edges.
+  logic [1:0] reset_edges;
+  logic       checks_on;
 
-  writes_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(start && second_write));
+  initial begin
+    reset_edges = 2'd0;
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_edges <= reset_edges + 2'd1;
+      checks_on <= checks_on || reset_edges == 2'd3;
+    end else begin
+      reset_edges <= 2'd0;
+    end
+  end
+
+  queue_no_overflow: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(queue_push && queue_count == 3'(QUEUE_DEPTH) && !queue_pop));
+
+  writes_apart: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(start && second_write));
 
   // Answers leave in order, so the request of ten cycles ago has been answered once only younger ones are in flight
-  answer_in_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  answer_in_time: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     $past(wrq_valid, 10) |->
       4'(queue_count) + 4'(sram_held) + 4'(data_valid & ~data_send) <=
       4'($past(wrq_valid, 1)) + 4'($past(wrq_valid, 2)) + 4'($past(wrq_valid, 3)) +
       4'($past(wrq_valid, 4)) + 4'($past(wrq_valid, 5)) + 4'($past(wrq_valid, 6)) +
       4'($past(wrq_valid, 7)) + 4'($past(wrq_valid, 8)) + 4'($past(wrq_valid, 9)));
+`endif
 
 endmodule
