@@ -148,14 +148,15 @@ $(1)-flow-clean:
 	rm -rf $$($(1)_WORK)
 endef
 
-# Abstract views of a placed level, each in a session of its own, since a
-# view written with several corners loaded takes the slow clock-to-output.
-# The level's config.mk names SLOW_, TYPICAL_ and FAST_LIB_FILES.
+# Abstract views of a level, each in a session of its own, since a view
+# written with several corners loaded takes the slow clock-to-output. They
+# come from the final database, with extracted wires. The level's config.mk
+# names SLOW_, TYPICAL_ and FAST_LIB_FILES.
 VIEW_CORNERS = slow typical fast
 
 define views_level
 $(1)_VIEWS = $$(BUILD)/$(1)/views
-$(1)_VIEW_STAGE ?= 3_place
+$(1)_VIEW_STAGE ?= 6_final
 $(1)_VIEW_FILES = $$($(1)_VIEWS)/$(1).lef $$(foreach corner,$$(VIEW_CORNERS),$$($(1)_VIEWS)/$(1)_$$(corner).lib)
 
 $$($(1)_VIEWS)/$(1).lef: $$($(1)_RESULTS)/$$($(1)_VIEW_STAGE).odb flow/common/abstract.tcl

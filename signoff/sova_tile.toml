@@ -1,12 +1,15 @@
 include = "signoff/sova_tile.limits.toml"
 design = "designs/sova_tile.json"
 
-# synth.v is written by the synthesis step. The routed DEF and GDS names are provisional until
-# the Makefile's tile target writes them.
+# The layout flow writes these under the build folder (make sova_tile-final);
+# -D build=FOLDER judges a build made elsewhere.
+[vars]
+build = "build"
+
 [files]
-synth = "build/sova_tile/synth.v"
-def = "build/sova_tile/final.def"
-gds = "build/sova_tile/final.gds"
+synth = "$build/sova_tile/synth.v"
+def = "$build/sova_tile/final.def"
+gds = "$build/sova_tile/final.gds"
 
 [[mode]]
 name = "func"

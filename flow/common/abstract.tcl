@@ -1,11 +1,13 @@
-# Abstract views of a placed level: the LEF, or the Liberty of one corner
+# Abstract views of a level: the LEF, or the Liberty of one corner
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).odb
 
+# Constraints
 # write_timing_model counts the driving cell of the clock port into every arc,
-# so the views are written from a copy of the constraints without one.
-set source [open $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).sdc]
+# so the views are written from a copy of the original constraints without
+# one. Behind the tree the port delays count from the mean clock arrival.
+set source [open $::env(RESULTS_DIR)/1_2_yosys.sdc]
 set copy_file $::env(OBJECTS_DIR)/abstract_$::env(VIEW_KIND)_[lindex $::env(CORNERS) 0].sdc
 set copy [open $copy_file w]
 set dropped 0
@@ -19,9 +21,34 @@ foreach line [split [read $source] \n] {
 close $source
 close $copy
 utl::info FLW 930 "abstract: $dropped set_driving_cell lines left out"
-read_sdc $copy_file
+
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set ::clock_tree_built [expr {[llength [get_cells -hierarchical clkbuf_*]] > 0}]
+source $copy_file
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Parasitics
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  # The timer takes extracted wires only from a SPEF
+  set spef $::env(OBJECTS_DIR)/abstract_$::env(VIEW_KIND)_[lindex $::env(CORNERS) 0].spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+utl::info FLW 931 "abstract: stage $::env(ABSTRACT_STAGE), clock tree $::clock_tree_built, routed $routed"
 
 set name $::env(DESIGN_NAME)
 if {$::env(VIEW_KIND) eq "lef"} {

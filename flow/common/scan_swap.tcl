@@ -65,3 +65,8 @@ foreach inst $flops {
   incr count
 }
 utl::info FLW 903 "scan swap: $count flops swapped for their scan twins"
+
+# An exception that names a flop went with the old instance, and the
+# floorplan writes the constraints that every later stage reads, so they
+# are read again here.
+read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc

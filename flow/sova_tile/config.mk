@@ -20,9 +20,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
 # Floorplan
 # The core holds the synthesized cells, with scan flops, at 68% once the
-# tree and repair have added 15% to them.
+# tree and repair have added 8% to them, as they did in the first routed
+# tile.
 export TILE_UTILIZATION = 68
-export TILE_AREA_GROWTH = 1.15
+export TILE_AREA_GROWTH = 1.08
 export TILE_ASPECT = 1.11
 export TILE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(TILE_DIR)/floorplan.tcl
@@ -39,10 +40,35 @@ export PDN_TCL = $(TILE_DIR)/pdn.tcl
 # together and draws its chunk and pack registers toward the window and
 # collector pins, which follows the data flow.
 export PLACE_DENSITY = 0.68
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+
+# Clock tree
+# LVT buffers, with wires estimated on M5, where the tree is routed. The
+# skew bound keeps the port registers within 30 ps of the mean arrival.
+# Letting buffers stand up to 80 um apart took a level out of the tree.
+export PRE_CTS_TCL = $(FLOW_COMMON)/clock_wires.tcl
+export CTS_ARGS = -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_L -max_skew 30 -distance_between_buffers 80 -sink_clustering_size 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_COMMON)/clock_repair.tcl
+# Hold is repaired 10 ps past zero, since flat timing across the levels
+# reads hold inside a tile some 5 ps worse than the tile alone.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
 
 # Routing
+# Global routing keeps going until no gcell edge is over its adjusted
+# capacity, since detailed routing starts only from a clean global route.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
+export FASTROUTE_TCL = $(FLOW_COMMON)/route_layers.tcl
+
+# ECO
+# Extracted hold at FF came out about 14 ps below the global-route estimate,
+# so the routed database is repaired where it keeps less than these margins.
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
 
 # Reports
 export REPORT_GROUP_REGEX = ^g_pair\[[0-9]+\]
