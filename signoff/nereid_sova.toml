@@ -1,8 +1,8 @@
 include = "signoff/nereid_sova.limits.toml"
 design = "design.json"
 
-# synth.v is written by the synthesis step and the tile views by the views step. The routed DEF
-# and GDS names of both levels are provisional until the Makefile writes them.
+# synth.v is written by the synthesis step, final.def and final.gds by the top's final step
+# (make nereid_sova-final), and the tile views by the tile's views step.
 [files]
 synth = "build/nereid_sova/synth.v"
 def = "build/nereid_sova/final.def"
@@ -43,7 +43,7 @@ reason = "core reset pin, asserted at any time and taken through the two-stage s
 scheme = "reset"
 from = ["presetn"]
 modes = ["func"]
-reason = "APB reset pin, asserted at any time and taken through the two-stage synchronizer u_reset.u_apb_sync"
+reason = "APB reset pin, asserted at any time and taken through the two-stage synchronizers u_reset.u_apb_sync (pclk) and u_reset.u_apb_core_sync (clk), the second of which only blocks snapshots"
 
 # Configuration and status handshakes
 [[crossing]]
@@ -60,4 +60,10 @@ reason = "configuration snapshot and status word, held while their request is up
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops after the floorplan and stitches the top segments to the tile chains after global placement"
+reason = "the flow swaps in scan flops after the floorplan and, after global placement, stitches each scan_in port through its top segment into the tile chains that the RTL joins, with the pclk segment and its lockup latch scan_lockup at the head of one chain"
+
+# Lockup latch of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch between the pclk and clk scan segments, open while pclk is low; it feeds only the SI pin of the first clk flop, which scan_en 0 deselects"

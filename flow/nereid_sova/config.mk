@@ -49,11 +49,53 @@ export TOP_M9_WIDTH = 1.6
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/grid_rc.tcl
 
 # Placement
-# The bus port paths are wire alone, so the ports get no buffers.
+# The bus port paths are wire alone, so the flow buffers no port, and the
+# placement hook buffers those that meet logic.
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.45
+export TOP_MAX_WIRE_LENGTH = 200
+export TOP_PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/place.tcl
 
+# Clock tree
+# A trunk of BUFx16f down the spine, a stage every 120 um at most, folds
+# into the H-tree of the four row taps. The tree builder then works below
+# the taps, the gate feeds and the gates with LVT buffers. SRAM clocks lead
+# the mean flop arrival by 40 ps, and gates and SRAMs are brought to their
+# arrival by chains of BUFx2, about 14 ps a stage at SS.
+export TOP_TRUNK_SPACING = 120
+export TOP_CLOCK_CELLS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export TOP_CLOCK_SKEW = 30
+export CTS_CLUSTER_SIZE = 30
+export TOP_SRAM_CLOCK_LEAD = 40
+export TOP_SRAM_CLOCK_CELL = BUFx4_ASAP7_75t_L
+export TOP_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+export TOP_CLOCK_DELAY_STEP = 14
+export PRE_CTS_TCL = $(TOP_DIR)/clock_trunk.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_DIR)/clock_finish.tcl
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# Routed stage
+# Sign-off's extraction read hold up to 4 ps worse than the flow's own on
+# the shift paths, so the last hold repair keeps 5 ps in hand.
+export TOP_ECO_HOLD_MARGIN = 5
+
 # Routing
+# Global routing keeps going until no gcell edge is over capacity. The
+# stage's own repair would time scan_en's paths at the functional period,
+# so the top repairs on the global routes with scan_en at 0 instead.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route_repair.tcl
+
+# Final
+# The stream takes the tile's own. The fakeram7 SRAMs ship an abstract
+# alone, so their cells stay empty in the stream.
+export TILE_GDS ?= $(abspath $(TOP_DIR)/../../build/sova_tile/final.gds)
+export ADDITIONAL_GDS = $(TILE_GDS)
+export GDS_ALLOW_EMPTY = fakeram7_.*

@@ -1,0 +1,299 @@
+# Top scan segments, stitched by location after global placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set middle [expr { double([$die xCenter]) / $dbu }]
+
+# Clock port behind a clock pin, through buffers and clock gates
+proc clock_port { iterm } {
+  while { 1 } {
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      return ""
+    }
+    set bterms [$net getBTerms]
+    if { [llength $bterms] > 0 } {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver $other
+      }
+    }
+    if { $driver == "" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match ICG* $master] } {
+      set iterm [$inst findITerm CLK]
+    } elseif { [string match BUF* $master] } {
+      set iterm [$inst findITerm A]
+    } else {
+      utl::error FLW 960 "stitch: clock of [[$iterm getInst] getName] passes $master [$inst getName]"
+    }
+  }
+}
+
+proc location_um { inst } {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr { double([$box xCenter]) / $dbu }] [expr { double([$box yCenter]) / $dbu }]]
+}
+
+# Scan units by clock domain. A synchronizer's first stage and its second
+# stage form one unit, so that the first stage feeds nothing but its own
+# second stage and never ends a chain.
+set units [dict create clk {} pclk {}]
+set seconds [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [regexp {^(.*)first_stage} $name -> prefix] } {
+    dict set seconds $prefix $inst
+  }
+}
+set flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![string match SDF* $master] } {
+    continue
+  }
+  if { ![string match SDFH* $master] } {
+    utl::error FLW 961 "stitch: [$inst getName] is a falling-edge scan flop ($master)"
+  }
+  incr flops
+  set name [$inst getName]
+  if { [regexp {^(.*)sync_out} $name -> prefix] && [dict exists $seconds $prefix] } {
+    continue
+  }
+  set members [list $inst]
+  if { [regexp {^(.*)first_stage} $name -> prefix] } {
+    set partner [$block findInst [regsub {first_stage} $name sync_out]]
+    if { $partner == "NULL" } {
+      utl::error FLW 962 "stitch: no second stage beside $name"
+    }
+    lappend members $partner
+  }
+  set domain [clock_port [$inst findITerm CLK]]
+  if { ![dict exists $units $domain] } {
+    utl::error FLW 963 "stitch: $name is clocked from '$domain'"
+  }
+  lassign [location_um $inst] x y
+  dict lappend units $domain [list $x $y $members]
+}
+
+# Serpentine through strips of the given height, north to south, so that
+# each hop is short and a segment ends at the south end of its band
+proc serpentine { units strip } {
+  set by_strip [dict create]
+  foreach unit $units {
+    set index [expr { int(floor(-[lindex $unit 1] / $strip)) }]
+    dict lappend by_strip $index $unit
+  }
+  set order {}
+  set east 1
+  foreach index [lsort -integer [dict keys $by_strip]] {
+    if { $east } {
+      lappend order {*}[lsort -real -index 0 [dict get $by_strip $index]]
+    } else {
+      lappend order {*}[lsort -real -decreasing -index 0 [dict get $by_strip $index]]
+    }
+    set east [expr { !$east }]
+  }
+  return $order
+}
+set strip 4.32
+
+# Chain k ends in tile k/2 at its scan_in pin 2(k%2), through the tile's
+# chains 2(k%2) and 2(k%2)+1 that the RTL joins. Tiles 0 to 3 stand in the
+# west column and 4 to 7 in the east one, row k/2 % 4 from the south.
+set chains 16
+set pclk_units [dict get $units pclk]
+set pclk_x 0.0
+foreach unit $pclk_units {
+  set pclk_x [expr { $pclk_x + [lindex $unit 0] / [llength $pclk_units] }]
+}
+set pclk_chain [expr { $pclk_x < $middle ? 7 : 15 }]
+
+# Equal top segments: the chain that leads with the pclk segment takes
+# fewer clk units
+set clk_units [dict get $units clk]
+set pclk_flops 0
+foreach unit $pclk_units {
+  incr pclk_flops [llength [lindex $unit 2]]
+}
+set share [expr { double($flops) / $chains }]
+set quota [dict create]
+set taken 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set left [expr { $chain == $pclk_chain ? $pclk_flops : 0 }]
+  set count [expr { int(round(($chain + 1) * $share)) - int(round($chain * $share)) - $left }]
+  dict set quota $chain $count
+}
+
+# West chains take the units furthest west, then each side is cut into
+# bands from the south
+set west_quota 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  incr west_quota [dict get $quota $chain]
+}
+set by_x [lsort -real -index 0 $clk_units]
+set sides [list [lrange $by_x 0 [expr { $west_quota - 1 }]] [lrange $by_x $west_quota end]]
+set segments [dict create]
+foreach side {0 1} {
+  set by_y [lsort -real -index 1 [lindex $sides $side]]
+  set start 0
+  for {set local 0} {$local < 8} {incr local} {
+    set chain [expr { 8 * $side + $local }]
+    set end [expr { $start + [dict get $quota $chain] - 1 }]
+    if { $local == 7 } {
+      set end [expr { [llength $by_y] - 1 }]
+    }
+    dict set segments $chain [lrange $by_y $start $end]
+    set start [expr { $end + 1 }]
+  }
+}
+
+# Tiles by number
+set tiles [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "sova_tile" && [regexp {(\d+)} [$inst getName] -> number] } {
+    dict set tiles [scan $number %d] $inst
+  }
+}
+
+# Lockup latch between the pclk and clk segments. It is open while pclk is
+# low, so the first clk flop takes the last pclk bit half a cycle after it
+# left, whatever the two trees' latencies.
+set pclk_net [[$block findBTerm pclk] getNet]
+set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
+set latch [odb::dbInst_create $block $latch_master scan_lockup]
+[$latch findITerm CLK] connect $pclk_net
+set last_pclk [lindex [lindex [lindex [serpentine $pclk_units $strip] end] 2] end]
+$latch setLocation [[$last_pclk getBBox] xMin] [[$last_pclk getBBox] yMin]
+$latch setPlacementStatus PLACED
+
+# Stitch. SDFH has QN alone, so every flop inverts the bit it passes on.
+proc output_net { inst pin } {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create [ord::get_db_block] "scan_net_[incr ::scan_nets]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Port behind an input pin, through the buffers and inverter pairs that
+# timing-driven placement may have put on the port's net: the port, or
+# the driver that stops the trace, and the count of inversions.
+proc source_port { iterm } {
+  set inversions 0
+  while { 1 } {
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      return [list nothing $inversions]
+    }
+    set bterms [$net getBTerms]
+    if { [llength $bterms] > 0 } {
+      return [list [[lindex $bterms 0] getName] $inversions]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver [$other getInst]
+      }
+    }
+    if { $driver == "" } {
+      return [list nothing $inversions]
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match INV* $master] } {
+      incr inversions
+    } elseif { ![string match BUF* $master] } {
+      return [list "[$driver getName] ($master)" $inversions]
+    }
+    set iterm [$driver findITerm A]
+  }
+}
+
+set ::scan_nets 0
+set report [open $::env(REPORTS_DIR)/scan_chains.csv w]
+puts $report "chain,position,instance,clock"
+set summary {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set tile [dict get $tiles [expr { $chain / 2 }]]
+  set tile_pin [$tile findITerm [format {scan_in[%d]} [expr { 2 * ($chain % 2) }]]]
+  set port [format {scan_in[%d]} $chain]
+  lassign [source_port $tile_pin] source inversions
+  if { $source != $port || $inversions % 2 != 0 } {
+    utl::error FLW 964 "stitch: [$tile getName] scan pin of chain $chain is driven from $source\
+      through $inversions inverters, not from $port"
+  }
+  set port_net [$tile_pin getNet]
+  $tile_pin disconnect
+
+  set cells {}
+  if { $chain == $pclk_chain } {
+    foreach unit [serpentine $pclk_units $strip] {
+      foreach inst [lindex $unit 2] {
+        lappend cells [list $inst pclk]
+      }
+    }
+    lappend cells [list $latch pclk]
+  }
+  foreach unit [serpentine [dict get $segments $chain] $strip] {
+    foreach inst [lindex $unit 2] {
+      lappend cells [list $inst clk]
+    }
+  }
+
+  set net $port_net
+  set position 0
+  foreach cell $cells {
+    lassign $cell inst clock
+    if { [$inst getMaster] == $latch_master } {
+      [$inst findITerm D] connect $net
+      set net [output_net $inst Q]
+    } else {
+      set scan_in [$inst findITerm SI]
+      if { [$scan_in getNet] != "NULL" } {
+        utl::error FLW 965 "stitch: SI of [$inst getName] is already connected"
+      }
+      $scan_in connect $net
+      set net [output_net $inst QN]
+    }
+    puts $report "$chain,$position,[$inst getName],$clock"
+    incr position
+  }
+  $tile_pin connect $net
+  lappend summary [list $chain [$tile getName] [$tile_pin getMTerm] $position]
+}
+close $report
+
+# Every scan input must be driven now
+set open 0
+foreach inst [$block getInsts] {
+  set scan_in [$inst findITerm SI]
+  if { $scan_in != "NULL" && [$scan_in getNet] == "NULL" } {
+    incr open
+  }
+}
+if { $open > 0 } {
+  utl::error FLW 966 "stitch: $open scan inputs are left open"
+}
+
+puts "Top scan segments"
+foreach row $summary {
+  lassign $row chain tile mterm count
+  puts [format "  scan_in\[%d\]  %4d cells  into %s/%s" $chain $count $tile [$mterm getName]]
+}
+puts "  pclk segment of $pclk_flops flops and scan_lockup lead chain $pclk_chain"
+
+global_connect
+
+# The latch and the new nets are bound by the constraints only once they
+# are read again, from the flow's copy of the source file.
+read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
