@@ -1,0 +1,253 @@
+# The project's own checks, beside what signoff judges
+#
+# CHECKS_FROM=placed (the default) reads the placed levels, with parasitics
+# estimated from placement and ideal clocks, and the synthesized netlists
+# where a check wants netlists from before placement. CHECKS_FROM=final
+# reads the flow's final netlists and the parasitics that signoff extracted.
+# Every check prints a PASS or FAIL line an item and fails on any FAIL;
+# make -k checks runs them all.
+
+CHECKS = $(BUILD)/checks
+CHECKS_FROM ?= placed
+CHECK_THREADS ?= 2
+SIM_THREADS = $(CHECK_THREADS)
+CHECK_LEVELS = sova_tile nereid_sova
+STA_EXE ?= $(shell command -v sta)
+OPENROAD_OPEN_EXE ?= $(shell command -v openroad)
+PYTHON ?= python3
+
+.PHONY: checks checks-test
+checks: flat-timing clock-flat vt-share pincheck xcheck scan-shift
+checks-test: flat-timing-test clock-flat-test vt-share-test pincheck-test xcheck-test scan-shift-test
+
+# A stock-flow session of a level, for its platform's variables
+check_session = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(abspath $(CHECKS)/$(1)/work) \
+  NUM_CORES=$(CHECK_THREADS) OPENROAD_EXE=$(2) run
+
+# Runs one check into its log and shows its verdict lines. A run that stops
+# without a FAIL line of its own gets one here, and any failure sets status.
+define check_log
+{ $(1) ; } > $(2) 2>&1; code=$$?; grep -E '^(PASS|FAIL) ' $(2); \
+if [ $$code -ne 0 ]; then grep -q '^FAIL ' $(2) || echo "FAIL $(3): stopped with exit code $$code, see $(2)"; status=1; fi
+endef
+
+# The level netlists and parasitics that the checks read
+ifeq ($(CHECKS_FROM),final)
+check_netlist = $(BUILD)/signoff/$(1)/layout/final.v
+check_spef = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+check_def = $(BUILD)/$(1)/final.def
+check_cells_netlist = $(BUILD)/$(1)/final.v
+CHECK_PARASITICS = final netlists with extracted parasitics
+CHECK_CLOCKS = propagated
+else ifeq ($(CHECKS_FROM),placed)
+check_netlist = $(CHECKS)/$(1)/placed/$(1).v
+check_spef = $(CHECKS)/$(1)/placed/$(1)_$(2).spef
+check_def = $(BUILD)/$(1)/3_place.def
+check_cells_netlist = $(BUILD)/$(1)/synth.v
+CHECK_PARASITICS = placed netlists with parasitics estimated from placement
+CHECK_CLOCKS = ideal
+else
+$(error CHECKS_FROM is placed or final, not $(CHECKS_FROM))
+endif
+
+# Placed netlist and parasitics of each level, from its placed DEF
+define check_export
+$$(CHECKS)/$(1)/placed/$(1).v: $$(BUILD)/$(1)/3_place.def scripts/level_export.tcl
+	mkdir -p $$(dir $$@)
+	$$(call check_session,$(1),$$(OPENROAD_OPEN_EXE)) RUN_SCRIPT=$$(CURDIR)/scripts/level_export.tcl \
+	  RUN_LOG_NAME_STEM=export EXPORT_DEF=$$(abspath $$<) EXPORT_DIR=$$(abspath $$(dir $$@)) \
+	  CORNERS="slow typical fast" > $$(CHECKS)/$(1)/export.log 2>&1 || (tail -20 $$(CHECKS)/$(1)/export.log; exit 1)
+
+$$(CHECKS)/$(1)/placed/$(1)_%.spef: $$(CHECKS)/$(1)/placed/$(1).v
+	test -s $$@
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call check_export,$(level))))
+
+check_inputs = $(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)) \
+  $(foreach corner,$(1),$(call check_spef,$(level),$(corner))))
+
+# Flat timing
+# One session a mode and corner, with that mode's constraints
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+
+flat_session = $(call check_session,nereid_sova,$(STA_EXE)) RUN_SCRIPT=$(CURDIR)/scripts/flat_timing.tcl \
+  RUN_LOG_NAME_STEM=flat_$(2)_$(3) FLAT_MODE=$(2) FLAT_CORNER=$(3) \
+  FLAT_TOP_NETLIST=$(abspath $(call check_netlist,nereid_sova)) \
+  FLAT_TILE_NETLIST=$(abspath $(call check_netlist,sova_tile)) \
+  FLAT_TOP_SPEF=$(abspath $(call check_spef,nereid_sova,$(3))) \
+  FLAT_TILE_SPEF=$(abspath $(call check_spef,sova_tile,$(3))) \
+  FLAT_SDC=$(abspath $(1)) FLAT_PARASITICS="$(CHECK_PARASITICS)" FLAT_CLOCKS=$(CHECK_CLOCKS) \
+  FLAT_REPORT=$(abspath $(4))
+
+.PHONY: flat-timing flat-timing-test
+flat-timing: $(call check_inputs,$(FLAT_CORNERS))
+	@mkdir -p $(CHECKS)/flat
+	@status=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  $(call check_log,$(call flat_session,constraints/nereid_sova.$(mode).sdc,$(mode),$(corner),\
+	    $(CHECKS)/flat/$(mode)_$(corner).rpt),$(CHECKS)/flat/$(mode)_$(corner).log,flat timing $(mode) $(corner));)) \
+	exit $$status
+
+# The check must fail with a clock of 400 ps, which the macro was not built for
+flat-timing-test: $(call check_inputs,slow)
+	@mkdir -p $(CHECKS)/flat-test
+	printf 'set macro_clk_period 400\nset macro_scan_en 0\nsource %s\n' \
+	  $(abspath constraints/nereid_sova.flow.sdc) > $(CHECKS)/flat-test/fast_clock.sdc
+	! $(call flat_session,$(CHECKS)/flat-test/fast_clock.sdc,func,slow,$(CHECKS)/flat-test/func_slow.rpt) \
+	  > $(CHECKS)/flat-test/func_slow.log 2>&1
+	grep '^FAIL setup func slow' $(CHECKS)/flat-test/func_slow.log
+	grep '^FAIL boundary setup func slow' $(CHECKS)/flat-test/func_slow.log
+	@echo "flat timing failed on the 400 ps clock, as it must"
+
+# Clock insertion and skew, flat over both levels
+CLOCK_CORNERS ?= slow typical fast
+
+clock_session = $(call check_session,nereid_sova,$(STA_EXE)) RUN_SCRIPT=$(CURDIR)/scripts/clock_flat.tcl \
+  RUN_LOG_NAME_STEM=clock_$(2) CLOCK_CORNER=$(2) CLOCK_TOP_NETLIST=$(abspath $(1)) \
+  CLOCK_TILE_NETLIST=$(abspath $(call check_netlist,sova_tile)) \
+  CLOCK_TOP_SPEF=$(abspath $(call check_spef,nereid_sova,$(2))) \
+  CLOCK_TILE_SPEF=$(abspath $(call check_spef,sova_tile,$(2))) \
+  CLOCK_SDC=$(abspath constraints/nereid_sova.func.sdc) CLOCK_PARASITICS="$(CHECK_PARASITICS)"
+
+.PHONY: clock-flat clock-flat-test
+clock-flat: $(call check_inputs,$(CLOCK_CORNERS))
+	@mkdir -p $(CHECKS)/clock
+	@status=0; \
+	$(foreach corner,$(CLOCK_CORNERS),\
+	  $(call check_log,$(call clock_session,$(call check_netlist,nereid_sova),$(corner)),\
+	    $(CHECKS)/clock/$(corner).log,clock tree $(corner));) \
+	exit $$status
+
+# The check must fail when tile 0 takes its clock through 30 more buffers and
+# one SRAM loses its clock. Until the trees are built, insertion and skew
+# fail on every input, and only the missing SRAM sets this copy apart.
+clock-flat-test: $(call check_inputs,slow) scripts/plant.py
+	@mkdir -p $(CHECKS)/clock-test
+	$(PYTHON) scripts/plant.py clock-chain $(call check_netlist,nereid_sova) $(CHECKS)/clock-test/nereid_sova.v
+	! $(call clock_session,$(CHECKS)/clock-test/nereid_sova.v,slow) > $(CHECKS)/clock-test/slow.log 2>&1
+	grep '^FAIL sinks slow: .* 15 of the 16 SRAMs' $(CHECKS)/clock-test/slow.log
+	grep '^FAIL insertion slow' $(CHECKS)/clock-test/slow.log
+	grep '^FAIL skew slow' $(CHECKS)/clock-test/slow.log
+	@echo "clock check failed on the delayed tile clock and the unclocked SRAM, as it must"
+
+# Threshold-voltage mix
+vt_share = $(PYTHON) scripts/vt_share.py --tile $(1) --top $(2) --label "$(3)"
+VT_LABEL = $(if $(filter final,$(CHECKS_FROM)),final netlists,synthesized netlists)
+
+.PHONY: vt-share vt-share-test
+vt-share: $(foreach level,$(CHECK_LEVELS),$(call check_cells_netlist,$(level)))
+	@mkdir -p $(CHECKS)
+	$(call vt_share,$(call check_cells_netlist,sova_tile),$(call check_cells_netlist,nereid_sova),$(VT_LABEL)) \
+	  --csv $(CHECKS)/vt_share.csv
+
+# The check must fail on a tile whose RVT cells are all SLVT
+vt-share-test: $(foreach level,$(CHECK_LEVELS),$(call check_cells_netlist,$(level))) scripts/plant.py
+	@mkdir -p $(CHECKS)/vt-test
+	$(PYTHON) scripts/plant.py slvt $(call check_cells_netlist,sova_tile) $(CHECKS)/vt-test/sova_tile.v
+	! $(call vt_share,$(CHECKS)/vt-test/sova_tile.v,$(call check_cells_netlist,nereid_sova),planted) \
+	  > $(CHECKS)/vt-test/vt_share.log 2>&1
+	grep '^FAIL SLVT share sova_tile' $(CHECKS)/vt-test/vt_share.log
+	@echo "SLVT check failed on the all-SLVT tile, as it must"
+
+# Abutment pins
+PIN_DEF ?= $(call check_def,nereid_sova)
+PIN_LEF ?= $(nereid_sova_VIEWS)/nereid_sova.lef
+
+.PHONY: pincheck pincheck-test
+pincheck: $(PIN_DEF) $(PIN_LEF)
+	$(PYTHON) scripts/pin_check.py --def $(PIN_DEF) --lef $(PIN_LEF)
+
+# The check must fail when one east pin leaves its west partner's offset
+pincheck-test: $(PIN_DEF) $(PIN_LEF) scripts/plant.py
+	@mkdir -p $(CHECKS)/pin-test
+	$(PYTHON) scripts/plant.py pin-shift $(PIN_DEF) $(CHECKS)/pin-test/moved.def
+	! $(PYTHON) scripts/pin_check.py --def $(CHECKS)/pin-test/moved.def --lef $(PIN_LEF) \
+	  > $(CHECKS)/pin-test/pin_check.log 2>&1
+	grep '^FAIL DEF abutment: .*smp_in_data\[5\]' $(CHECKS)/pin-test/pin_check.log
+	@echo "pin check failed on the moved pin, as it must"
+
+# Kit cell models for the netlist simulations, in a run-time copy
+KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS = $(CHECKS)/cells/asap7_cells.v
+SRAM_MODELS = rtl/models/fakeram7_64x256.sv rtl/models/fakeram7_128x64.sv
+
+$(CELL_MODELS): scripts/cell_models.py
+	$(PYTHON) scripts/cell_models.py --kit $(KIT_MODELS) --out $@
+
+# Four-state reset check
+# Both resets at their minimum lengths release the core first; holding
+# rst_n for 80 cycles releases the APB side first. The specification
+# allows either order.
+XCHECK_FILES = $(RTL_FILES) $(SRAM_MODELS) tb/xcheck_tile_monitor.sv tb/xcheck_tb.sv
+XCHECK_NETLIST_FILES = $(BUILD)/nereid_sova/synth.v $(BUILD)/sova_tile/synth.v $(SRAM_MODELS) \
+  tb/xcheck_tile_monitor.sv tb/xcheck_tb.sv
+XCHECK_ORDERS = core_first apb_first
+xcheck_order_core_first = +core_reset_cycles=8
+xcheck_order_apb_first = +core_reset_cycles=80
+
+.PHONY: xcheck xcheck-test
+xcheck: $(XCHECK_FILES) $(XCHECK_NETLIST_FILES) $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/xcheck
+	@status=0; \
+	$(foreach order,$(XCHECK_ORDERS),\
+	  echo "xcheck RTL, $(order)"; \
+	  $(call check_log,$(call sim_rtl,xcheck_tb,$(XCHECK_FILES),$(CELL_MODELS),$(xcheck_order_$(order))),\
+	    $(CHECKS)/xcheck/rtl_$(order).log,xcheck RTL $(order)); \
+	  echo "xcheck synthesized netlist, $(order)"; \
+	  $(call check_log,$(call sim_netlist,xcheck_tb,$(XCHECK_NETLIST_FILES),$(CELL_MODELS),$(xcheck_order_$(order))),\
+	    $(CHECKS)/xcheck/synth_$(order).log,xcheck netlist $(order));) \
+	exit $$status
+
+# The check must fail on RTL whose bus stage leaves rel_out_valid out of the reset
+xcheck-test: $(XCHECK_FILES) $(CELL_MODELS) scripts/plant.py
+	@mkdir -p $(CHECKS)/xcheck-test
+	$(PYTHON) scripts/plant.py reset-removed rtl/sova_capture.sv $(CHECKS)/xcheck-test/sova_capture.sv
+	! $(call sim_rtl,xcheck_tb,$(patsubst rtl/sova_capture.sv,$(CHECKS)/xcheck-test/sova_capture.sv,$(XCHECK_FILES)),\
+	  $(CELL_MODELS)) > $(CHECKS)/xcheck-test/rtl.log 2>&1
+	grep '^FAIL rel_out_valid' $(CHECKS)/xcheck-test/rtl.log
+	@echo "four-state check failed on the reset-less valid, as it must"
+
+# Scan shift through every chain
+# The trace gives each chain's length and polarity; the simulation must find
+# its random pattern at exactly that length, first in the tile alone, then
+# through the whole macro.
+SCAN_TILE_NETLIST = $(call check_netlist,sova_tile)
+SCAN_TOP_NETLIST = $(call check_netlist,nereid_sova)
+SCAN_TILE_FILES = tb/scan_shift_checker.sv tb/scan_shift_tile_tb.sv
+SCAN_TOP_FILES = $(SRAM_MODELS) tb/scan_shift_checker.sv tb/scan_shift_tb.sv
+
+scan_trace = $(PYTHON) scripts/scan_chains.py --tile $(1) $(if $(2),--top $(2)) --expect $(3)
+scan_tile_run = $(call sim_netlist,scan_shift_tile_tb,$(1) $(SCAN_TILE_FILES),$(CELL_MODELS),+expect=$(2))
+scan_top_run = $(call sim_netlist,scan_shift_tb,$(1) $(2) $(SCAN_TOP_FILES),$(CELL_MODELS),+expect=$(3))
+
+.PHONY: scan-shift scan-shift-test
+scan-shift: $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_TILE_FILES) $(SCAN_TOP_FILES) $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/scan
+	@status=0; \
+	$(call check_log,$(call scan_trace,$(SCAN_TILE_NETLIST),,$(CHECKS)/scan/tile.hex),\
+	  $(CHECKS)/scan/trace_tile.log,scan trace sova_tile); \
+	$(call check_log,$(call scan_trace,$(SCAN_TILE_NETLIST),$(SCAN_TOP_NETLIST),$(CHECKS)/scan/top.hex),\
+	  $(CHECKS)/scan/trace_top.log,scan trace nereid_sova); \
+	echo "scan shift sova_tile"; \
+	$(call check_log,$(call scan_tile_run,$(SCAN_TILE_NETLIST),$(CHECKS)/scan/tile.hex),\
+	  $(CHECKS)/scan/shift_tile.log,scan shift sova_tile); \
+	echo "scan shift nereid_sova"; \
+	$(call check_log,$(call scan_top_run,$(SCAN_TILE_NETLIST),$(SCAN_TOP_NETLIST),$(CHECKS)/scan/top.hex),\
+	  $(CHECKS)/scan/shift_top.log,scan shift nereid_sova); \
+	exit $$status
+
+# The check must fail on a tile whose chain is cut by one scan input tied low,
+# in the trace and in the simulation alike
+scan-shift-test: $(SCAN_TILE_NETLIST) $(SCAN_TILE_FILES) $(CELL_MODELS) scripts/plant.py
+	@mkdir -p $(CHECKS)/scan-test
+	$(PYTHON) scripts/plant.py chain-break $(SCAN_TILE_NETLIST) $(CHECKS)/scan-test/sova_tile.v
+	! $(call scan_trace,$(CHECKS)/scan-test/sova_tile.v,,$(CHECKS)/scan-test/tile.hex) \
+	  > $(CHECKS)/scan-test/trace.log 2>&1
+	grep '^FAIL sova_tile chain [0-3] ends' $(CHECKS)/scan-test/trace.log
+	$(call scan_trace,$(SCAN_TILE_NETLIST),,$(CHECKS)/scan-test/good.hex) > $(CHECKS)/scan-test/good_trace.log 2>&1
+	! $(call scan_tile_run,$(CHECKS)/scan-test/sova_tile.v,$(CHECKS)/scan-test/good.hex) \
+	  > $(CHECKS)/scan-test/shift.log 2>&1
+	grep '^FAIL chain [0-3]: the pattern did not come out' $(CHECKS)/scan-test/shift.log
+	@echo "scan check failed on the cut chain, as it must"
