@@ -22,7 +22,7 @@ EQCHECK_SCAN_ENABLE ?= scan_en
 define eqcheck_prepare
 	rm -rf $(2)
 	mkdir -p $(2)/in
-	$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(EQCHECK_LIBS)) $(3) \
+	$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$($(1)_EQ_LIBS)) $($(1)_EQ_REF_ARGS) $(3) \
 	  -o $(2)/in/ref.v --findings $(2)/in/findings.txt $($(1)_RTL) > $(2)/ref.log 2>&1
 	cp -r $(BUILD)/$(1)/stages $(2)/in/stages
 	printf '%s\n' "input_paths:" \
@@ -30,11 +30,12 @@ define eqcheck_prepare
 	  "  - ['in/net.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: '$(1)'" \
 	  "verilog_design2_top: '$(1)'" \
-	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQCHECK_LIBS),'$(lib)'))]" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$($(1)_EQ_LIBS),'$(lib)'))]" \
 	  "mode: replace" \
 	  "coarse_cells: true" \
 	  "golden_x: free" \
-	  "clock: ['clk']" \
+	  "clock: [$(subst $(space),$(comma) ,$(foreach clock,$($(1)_EQ_CLOCKS),'$(clock)'))]" \
+	  $($(1)_EQ_JOB) \
 	  $(4) \
 	  "hints: ['in/stages']" \
 	  "threads: $(EQCHECK_THREADS)" \
@@ -46,6 +47,9 @@ comma := ,
 space := $(empty) $(empty)
 
 define eqcheck_level
+$(1)_EQ_CLOCKS ?= clk
+$(1)_EQ_LIBS ?= $$(EQCHECK_LIBS)
+$(1)_EQ_FINAL_EDIT ?= true
 $(1)_EQ_DIR = $$(shell realpath -m $$(BUILD))/$(1)/eqcheck
 
 .PHONY: $(1)-eqcheck $(1)-eqcheck-synth $(1)-eqcheck-final $(1)-eqcheck-test
@@ -60,6 +64,7 @@ $(1)-eqcheck-synth: $$(BUILD)/$(1)/synth.v
 $(1)-eqcheck-final: $$(BUILD)/$(1)/final.v $$(BUILD)/$(1)/synth.v tools/eqcheck_ports.py
 	$$(call eqcheck_prepare,$(1),$$($(1)_EQ_DIR)/final,--remove-port $$(EQCHECK_SCAN_OUTPUTS),"constants: {$$(EQCHECK_SCAN_ENABLE): 0}")
 	python3 tools/eqcheck_ports.py $$< $$($(1)_EQ_DIR)/final/in/net.v $$(EQCHECK_SCAN_OUTPUTS)
+	$$($(1)_EQ_FINAL_EDIT) $$($(1)_EQ_DIR)/final/in/net.v
 	cd $$($(1)_EQ_DIR)/final && $$(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || (tail -3 eqcheck.log; exit 1)
 	@tail -1 $$($(1)_EQ_DIR)/final/eqcheck.log
 
@@ -69,9 +74,26 @@ $(1)-eqcheck-test: $$(BUILD)/$(1)/final.v $$(BUILD)/$(1)/synth.v tools/eqcheck_p
 	sed '0,/^ *INVx1_ASAP7_75t_[RL] /s//BUFx2_ASAP7_75t_R /' $$< > $$($(1)_EQ_DIR)/planted/planted.v
 	! cmp -s $$< $$($(1)_EQ_DIR)/planted/planted.v
 	python3 tools/eqcheck_ports.py $$($(1)_EQ_DIR)/planted/planted.v $$($(1)_EQ_DIR)/planted/in/net.v $$(EQCHECK_SCAN_OUTPUTS)
+	$$($(1)_EQ_FINAL_EDIT) $$($(1)_EQ_DIR)/planted/in/net.v
 	cd $$($(1)_EQ_DIR)/planted && { $$(EQCHECK) --config job.yaml > eqcheck.log 2>&1; test $$$$? -eq 1; }
 	grep -q '"verdict":"NOT-EQUIVALENT"' $$($(1)_EQ_DIR)/planted/report.json
 	@echo "eqcheck found the planted inverter, as it must"
 endef
 
-$(eval $(call eqcheck_level,sova_tile))
+# The top holds the tiles as boxes and the SRAMs as library cells, both
+# compared at their pins. It has two clocks, so the rule against new pulses
+# on clocks and crossings is off, and glitches and the crossings are left to
+# signoff's crossings check.
+nereid_sova_EQ_REF_ARGS = --blackbox sova_tile
+nereid_sova_EQ_LIBS = $(EQCHECK_LIBS) $(foreach sram,fakeram7_64x256 fakeram7_128x64,$(EQCHECK_LIB_DIR)/$(sram).lib)
+nereid_sova_EQ_CLOCKS = clk pclk
+nereid_sova_EQ_JOB = "control_rule: off"
+
+# The boxes' pins are compared too, and the layout puts a top scan segment in
+# front of chain inputs 0 and 2 of every tile. With scan_en at 0 the tile
+# never reads them, so the final netlist's copy takes them from the scan_in
+# ports again, as the RTL does. The scan shift simulation checks the chains.
+nereid_sova_EQ_FINAL_EDIT = python3 tools/eqcheck_scan.py
+
+EQCHECK_LEVELS = sova_tile nereid_sova
+$(foreach level,$(EQCHECK_LEVELS),$(eval $(call eqcheck_level,$(level))))
