@@ -190,13 +190,19 @@ doc/images/%_place.png: $(BUILD)/%/place.png
 pictures: $(foreach level,$(FLOW_LEVELS),doc/images/$(level)_place.png)
 
 # Continuous integration
-# Function at both levels (mutants from the top, whose draw covers the tile's
-# modules too), then each level placed at full size and held to its
-# constraints and floorplan targets. The checks of each signoff run stay in
-# their own folder, since a run empties its folder.
+# Function at both levels with coverage and mutants, then each level taken
+# through detailed routing at full size. The placed levels are held to
+# their constraints and floorplan targets, and the routed ones to sign-off's
+# constraint, macro, supply, routing and slack checks, which fail on any
+# miss that signoff/pending does not list. The last netlists are then
+# proved equal to the RTL. The checks of each signoff run stay in their own
+# folder, since a run empties its folder. Function and layout are apart, so
+# make -j runs them side by side.
 CI_OUT = $(BUILD)/ci
+CI_SIGNOFF_THREADS ?= 4
+ROUTE_CHECKS = lock,constrained,sdc,exceptions,placement,macros,grid,routing,parasitics,slack
 
-.PHONY: ci model-test function-check early-check
+.PHONY: ci model-test function-check early-check route-check equiv-check
 # The committed cases must be what the generator writes now
 model-test:
 	python3 model/test_stream.py
@@ -206,15 +212,40 @@ model-test:
 
 function-check:
 	signoff lock
-	signoff run signoff/sova_tile.toml --only lock,design,bench --out $(CI_OUT)/sova_tile-function
-	signoff run signoff/nereid_sova.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/nereid_sova-function
+	signoff run signoff/sova_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_THREADS) \
+	  --out $(CI_OUT)/sova_tile-function
+	signoff run signoff/nereid_sova.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_THREADS) \
+	  --out $(CI_OUT)/nereid_sova-function
 
-early-check: sova_tile-place-report sova_tile-check sova_tile-check-test sova_tile-views \
+early-check: sova_tile-place-report sova_tile-check sova_tile-check-test \
   nereid_sova-place-report nereid_sova-check
 	signoff run signoff/sova_tile.toml --early $(BUILD)/sova_tile/3_place.def --out $(CI_OUT)/sova_tile-early
 	signoff run signoff/nereid_sova.toml --early $(BUILD)/nereid_sova/3_place.def --out $(CI_OUT)/nereid_sova-early
 
-ci: tools-check model-test function-check early-check
+route-check: sova_tile-final nereid_sova-final
+	signoff run signoff/sova_tile.toml --only $(ROUTE_CHECKS) -j $(CI_SIGNOFF_THREADS) --out $(CI_OUT)/sova_tile-route
+	signoff run signoff/nereid_sova.toml --only $(ROUTE_CHECKS) -j $(CI_SIGNOFF_THREADS) --out $(CI_OUT)/nereid_sova-route
+
+equiv-check: $(foreach level,$(EQCHECK_LEVELS),$(level)-eqcheck $(level)-eqcheck-test)
+
+ci: tools-check model-test function-check early-check route-check equiv-check
+
+# Sign-off from a clean checkout
+# Every level is built to GDS and judged by a whole sign-off run, tile
+# first, since the top's run reads the tile's; then the project's own
+# checks run on the final data. Every step runs even when one before it
+# failed, and the target fails if any did.
+SIGNOFF_THREADS ?= 4
+
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) sova_tile-final sova_tile-views || status=1; \
+	signoff run signoff/sova_tile.toml -j $(SIGNOFF_THREADS) --record || status=1; \
+	$(MAKE) nereid_sova-final nereid_sova-views || status=1; \
+	signoff run signoff/nereid_sova.toml -j $(SIGNOFF_THREADS) --record || status=1; \
+	$(MAKE) -k checks CHECKS_FROM=final || status=1; \
+	exit $$status
 
 # The project's own checks
 -include scripts/checks.mk
