@@ -61,9 +61,12 @@ Output in cycle t           Value
 ==========================  ========================================================
 
 A symbol whose sample is on ``smp_in_data`` in cycle t has its reliabilities on
-``rel_out_data`` in cycle t + 96, when its block was accepted. The data
-outputs are defined from the third ``clk`` edge after power-up, and the
-valid outputs once the core reset has been applied.
+``rel_out_data`` in cycle t + 96, when its block was accepted.
+``smp_out_data`` is defined from the third ``clk`` edge after power-up.
+``rel_out_data`` and the valid outputs are defined once the core reset has
+reached the bus stages: from cycle t + 2 on, where t + 1 is the first cycle
+after power-up with ``r`` at 1 (see Resets below). Before that the insertion
+logic runs from its power-up state and may replace any slot.
 
 Resets
 ======
