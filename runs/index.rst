@@ -4,8 +4,11 @@ Runs
 
 One row for each run that decided something. Figures of placed runs are at
 SS in ``func`` with ideal clocks and placement parasitics, with the
-specification's uncertainty and 5% OCV. Overflow and DRC columns stay empty
-until a level is routed. Each run has a record beside this page.
+specification's uncertainty and 5% OCV; those of routed runs are sign-off's,
+on its own extraction, with hold at FF. Overflow counts gcell edges over
+capacity after global routing, and DRC the router's violations. Each run
+has a record beside this page. "Before" a commit means the working tree
+that the commit then took in.
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +134,91 @@ until a level is routed. Each run has a record beside this page.
      - 
      - 
      - 
+   * - tile-cts-1
+     - before 6061c6c
+     - sova_tile
+     - clock tree
+     - +14.3
+     - 
+     - +10.0 (FF)
+     - 
+     - 
+     - 
+     - 1,668 hold buffers
+   * - tile-route-1
+     - before 6061c6c
+     - sova_tile
+     - GDS
+     - +27.7
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 6,339
+     - 42,058
+   * - tile-signoff-1
+     - before 6061c6c
+     - sova_tile
+     - sign-off, OPEN (gatesim)
+     - +27.7
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 6,339
+     - 42,058
+   * - scan-top-1
+     - before 7e2a4df
+     - nereid_sova
+     - placement, stitched
+     - +19.3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - cts-top-1
+     - before 7e2a4df
+     - nereid_sova
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11,543 hold cells
+   * - grt-top-1
+     - before 7e2a4df
+     - nereid_sova
+     - GDS (flow only)
+     - 
+     - 
+     - 
+     - 136 to 346 (adjusted)
+     - 0
+     - 
+     - 
+   * - xcheck-1
+     - 3032e3f, 5e562c3
+     - nereid_sova
+     - four-state reset check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 34,042 (synthesis)
+   * - tile-signoff-2
+     - 3f4fa26
+     - sova_tile
+     - sign-off, FAIL (record), OPEN (gatesim)
+     - +27.1
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 6,345
+     - 42,108
