@@ -117,7 +117,7 @@ $$(BUILD)/$(1)/place.png: $$(BUILD)/$(1)/3_place.def flow/common/picture.tcl
 	  PICTURE_DEF=$$(abspath $$<) PICTURE_FILE=$$(abspath $$@)
 
 .PHONY: $(1)-floorplan $(1)-place $(1)-place-report $(1)-cts $(1)-grt $(1)-route $(1)-final \
-  $(1)-check $(1)-check-test $(1)-flow-clean
+  $(1)-check $(1)-check-test $(1)-check-final $(1)-flow-clean
 $(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
 $(1)-place: $$($(1)_RESULTS)/3_place.odb
 $(1)-place-report: $$(BUILD)/$(1)/3_place.def $$(BUILD)/$(1)/place.png
@@ -143,6 +143,17 @@ $(1)-check-test: $$(BUILD)/$(1)/3_place.def
 	  CHECK_STAGE=place > $$(BUILD)/$(1)/check_bad.log 2>&1
 	grep '^FAIL pin sides' $$(BUILD)/$(1)/check_bad.log
 	@echo "floorplan check failed on the bad copy, as it must"
+
+# The routed level against the same targets, utilization held closer
+$(1)-check-final: $$(BUILD)/$(1)/final.def
+	$$($(1)_FLOW) $$(VIEW_FLOW_ARGS) run RUN_SCRIPT=$$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan_final CHECK_DEF=$$(abspath $$<) CHECK_STAGE=route
+
+# Picture of the routed level
+$$(BUILD)/$(1)/route.png: $$(BUILD)/$(1)/final.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen $$($(1)_FLOW) $$(VIEW_FLOW_ARGS) run \
+	  RUN_SCRIPT=$$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture_route \
+	  PICTURE_DEF=$$(abspath $$<) PICTURE_FILE=$$(abspath $$@)
 
 $(1)-flow-clean:
 	rm -rf $$($(1)_WORK)
@@ -186,8 +197,12 @@ doc/images/%_place.png: $(BUILD)/%/place.png
 	mkdir -p $(dir $@)
 	magick $< -resize $(PICTURE_WIDTH)x -colors 128 $@
 
+doc/images/%_route.png: $(BUILD)/%/route.png
+	mkdir -p $(dir $@)
+	magick $< -resize $(PICTURE_WIDTH)x -colors 128 $@
+
 .PHONY: pictures
-pictures: $(foreach level,$(FLOW_LEVELS),doc/images/$(level)_place.png)
+pictures: $(foreach level,$(FLOW_LEVELS),doc/images/$(level)_place.png doc/images/$(level)_route.png)
 
 # Continuous integration
 # Function at both levels with coverage and mutants, then each level taken
@@ -222,7 +237,7 @@ early-check: sova_tile-place-report sova_tile-check sova_tile-check-test \
 	signoff run signoff/sova_tile.toml --early $(BUILD)/sova_tile/3_place.def --out $(CI_OUT)/sova_tile-early
 	signoff run signoff/nereid_sova.toml --early $(BUILD)/nereid_sova/3_place.def --out $(CI_OUT)/nereid_sova-early
 
-route-check: sova_tile-final nereid_sova-final
+route-check: sova_tile-final nereid_sova-final sova_tile-check-final nereid_sova-check-final
 	signoff run signoff/sova_tile.toml --only $(ROUTE_CHECKS) -j $(CI_SIGNOFF_THREADS) --out $(CI_OUT)/sova_tile-route
 	signoff run signoff/nereid_sova.toml --only $(ROUTE_CHECKS) -j $(CI_SIGNOFF_THREADS) --out $(CI_OUT)/nereid_sova-route
 

@@ -144,6 +144,7 @@ item "routing layers" {
 # and repair add; above 70% the tile risks routing, below 64% the top lays out
 # area that the tile does not use. Before the tree the cells have yet to grow
 # by the factor that sized the outline, so the lower bound is divided by it.
+# The routed tile has nothing left to grow and is held within one point.
 if {$level eq "sova_tile"} {
   item "utilization" {
     set target [env_or_fail TILE_UTILIZATION]
@@ -162,6 +163,9 @@ if {$level eq "sova_tile"} {
     set low [expr {$target - 4.0}]
     if {$stage eq "place"} {
       set low [expr {$low / $growth}]
+    } elseif {$stage eq "route"} {
+      set low [expr {$target - 1.0}]
+      set high [expr {$target + 1.0}]
     }
     set ok [expr {$target == 68 && $utilization >= $low && $utilization <= $high}]
     verdict "utilization" $ok [format "%.1f%% of the core at %s, window %.1f to %.1f, target %s%%" \
