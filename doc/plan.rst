@@ -19,7 +19,8 @@ This document is the specification that the reference model (``model/``), the
 RTL and the testbench follow. The ports and registers are listed in the
 interface document (Nereid-SOVA interface).
 
-RTL freeze has not been declared yet.
+The RTL is frozen at commit 5e562c3. A change to it since then needs a reason
+from a report, a review or a failing test.
 
 Stream format
 =============
@@ -531,8 +532,20 @@ gated.
 Floorplan
 =========
 
-The outline is a rectangle about 1.5 times as tall as wide, about 300 um by
-450 um, fixed at RTL freeze from the routed tile at 68% utilization. Four
+The outline was fixed at RTL freeze from the routed tile at 68%
+utilization, whose die is 93.744 x 103.950 um:
+
+=========  ==========================================================  ==========
+Extent     Sum                                                         um
+=========  ==========================================================  ==========
+width      2 tiles + 2 SRAM gaps of 4.5 + 2 window SRAMs of 33.25      298.988
+           + logic strip of 36
+height     4 tile rows + 3 channels of 6 + north strip of 20           453.800
+outline    rounded up to 0.432 um (sites and M5 tracks) and 2.16 um    299.376 x
+           (rows and M4 tracks)                                        455.760
+=========  ==========================================================  ==========
+
+That is 136,444 um2, 1.52 times as tall as wide. Four
 tiles stand in a west column (R0) and four in an east column (MY), with the
 spine between them holding each row's window SRAM above its collector SRAM
 and the top logic strip. A strip along the north edge holds the APB logic,
