@@ -211,8 +211,7 @@ pictures: $(foreach level,$(FLOW_LEVELS),doc/images/$(level)_place.png doc/image
 # constraint, macro, supply, routing and slack checks, which fail on any
 # miss that signoff/pending does not list. The last netlists are then
 # proved equal to the RTL. The checks of each signoff run stay in their own
-# folder, since a run empties its folder. Function and layout are apart, so
-# make -j runs them side by side.
+# folder, since a run empties its folder.
 CI_OUT = $(BUILD)/ci
 CI_SIGNOFF_THREADS ?= 4
 ROUTE_CHECKS = lock,constrained,sdc,exceptions,placement,macros,grid,routing,parasitics,slack
@@ -243,7 +242,18 @@ route-check: sova_tile-final nereid_sova-final sova_tile-check-final nereid_sova
 
 equiv-check: $(foreach level,$(EQCHECK_LEVELS),$(level)-eqcheck $(level)-eqcheck-test)
 
-ci: tools-check model-test function-check early-check route-check equiv-check
+# The layout checks run in order, since stages of one level share the flow's
+# work folder, while the function checks run beside them in the background.
+.PHONY: layout-check
+layout-check: early-check route-check equiv-check
+
+ci: tools-check model-test
+	@mkdir -p $(CI_OUT)
+	@$(MAKE) --no-print-directory function-check > $(CI_OUT)/function-check.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory layout-check; layout=$$?; \
+	wait $$function; function_status=$$?; \
+	echo "function-check, exit $$function_status:"; cat $(CI_OUT)/function-check.log; \
+	test $$layout -eq 0 && test $$function_status -eq 0
 
 # Sign-off from a clean checkout
 # Every level is built to GDS and judged by a whole sign-off run, tile
