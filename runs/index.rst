@@ -222,3 +222,14 @@ that the commit then took in.
      - 0
      - 6,345
      - 42,108
+   * - mut-2
+     - 5e562c3
+     - both
+     - RTL mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
