@@ -231,7 +231,7 @@ function-check:
 	signoff run signoff/nereid_sova.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_THREADS) \
 	  --out $(CI_OUT)/nereid_sova-function
 
-early-check: sova_tile-place-report sova_tile-check sova_tile-check-test \
+early-check: sova_tile-place-report sova_tile-check sova_tile-check-test sova_tile-views \
   nereid_sova-place-report nereid_sova-check
 	signoff run signoff/sova_tile.toml --early $(BUILD)/sova_tile/3_place.def --out $(CI_OUT)/sova_tile-early
 	signoff run signoff/nereid_sova.toml --early $(BUILD)/nereid_sova/3_place.def --out $(CI_OUT)/nereid_sova-early
