@@ -41,7 +41,7 @@ class Word:
 
 @dataclass
 class Output:
-    """Outputs of one core cycle. A valid of None is undefined."""
+    """Outputs of one core cycle. A value of None is undefined."""
     smp_valid: object
     smp_sync: object
     rel_valid: object
@@ -83,6 +83,7 @@ class Copy:
         self.blocks = []
         self.time = 0
         self.drain_shift = 0
+        self.bus_defined = self.reset_arrival()
         self.reset_state()
 
     def core_reset(self, cycle):
@@ -90,6 +91,18 @@ class Copy:
         if cycle < RESET_DEPTH:
             return None
         return int(not self.words[cycle - RESET_DEPTH].rst_n)
+
+    def reset_arrival(self):
+        """First cycle with rel_out_data and the valids defined, or None.
+
+        That is the cycle after the first one with r at 1. Until the core
+        reset reaches the bus stages, the insertion logic runs from its
+        power-up state and may replace any slot.
+        """
+        for cycle in range(RESET_DEPTH, len(self.words)):
+            if self.core_reset(cycle):
+                return cycle + 1
+        return None
 
     def reset_state(self):
         self.grid = False
@@ -129,6 +142,9 @@ class Copy:
         rel = list(source.rel_data) if source.rel_valid else [ZERO_CHUNK] * CHUNKS
         for chunk, (data, _sample) in inserted.items():
             rel[chunk] = data
+
+        if self.bus_defined is None or t < self.bus_defined:
+            return Output(None, None, None, source.smp_data, None, inserted)
 
         def gate(value):
             return None if passing is None else value & passing

@@ -80,6 +80,24 @@ def test_core_reset_timing():
     assert copy.outputs[14].smp_valid == 0 and copy.outputs[15].smp_valid == 1
 
 
+def test_outputs_defined_after_reset():
+    # rst_n low from power-up, so r is first known, and 1, in cycle 3
+    pins = words(60, reset=10)
+    stream(pins, 0, 60)
+    copy = Copy(pins).run()
+    assert [copy.outputs[t].smp_data is not None for t in range(6)] == [False] * 2 + [True] * 4
+    assert [copy.outputs[t].rel_data is not None for t in range(6)] == [False] * 4 + [True] * 2
+    # rst_n high at power-up and low from cycle 20, so r is first 1 in cycle 23
+    pins = words(80, reset=0)
+    for t in range(20, 28):
+        pins[t].rst_n = 0
+    stream(pins, 0, 80)
+    copy = Copy(pins).run()
+    assert all(copy.outputs[t].smp_data == pins[t - 2].smp_data for t in range(2, 80))
+    assert all(copy.outputs[t].rel_data is None and copy.outputs[t].rel_valid is None for t in range(24))
+    assert copy.outputs[24].rel_data is not None and copy.outputs[24].rel_valid == 0
+
+
 def test_latency_throughput_and_ownership():
     for copies, phase in ((4, 0), (4, 3), (5, 4), (8, 7)):
         pins = words(1400)

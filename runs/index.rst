@@ -233,3 +233,14 @@ that the commit then took in.
      - 
      - 
      - 
+   * - bench-2
+     - after ff877af
+     - sova_tile
+     - gate-level bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -3,7 +3,7 @@ module nereid_sova_tb;
   timeunit 1ps;
   timeprecision 1ps;
 
-  localparam int FORMAT = 1;
+  localparam int FORMAT = 2;
   localparam int MAX_CYCLES = 16384;
   localparam int POOL_SIZE = 4096;
   localparam int MAX_INSERTS = 65536;
@@ -31,7 +31,7 @@ module nereid_sova_tb;
   logic [31:0] info [INFO_SIZE];
   logic [127:0] stim [MAX_CYCLES];
   logic [127:0] pool [POOL_SIZE];
-  logic [15:0] expected [MAX_CYCLES];
+  logic [19:0] expected [MAX_CYCLES];
   logic [151:0] inserts [MAX_INSERTS];
   logic [139:0] script [MAX_APB];
 
@@ -103,6 +103,7 @@ module nereid_sova_tb;
   bit apb_finished = 1'b0;
 
   int insert_next = 0;
+  int rel_checks = 0;
   int latency_max = 0;
   int latency_min = 1 << 30;
   longint window_symbols = 0;
@@ -134,7 +135,7 @@ module nereid_sova_tb;
 
     // Each file carries a marker in its last entry, so a short or missing file fails here.
     if (info[INFO_SIZE - 1] != 32'hA5A5A5A5 || stim[MAX_CYCLES - 1] != {8{16'hA5A5}}
-        || pool[POOL_SIZE - 1] != {8{16'hA5A5}} || expected[MAX_CYCLES - 1] != 16'hA5A5
+        || pool[POOL_SIZE - 1] != {8{16'hA5A5}} || expected[MAX_CYCLES - 1] != 20'h5A5A5
         || inserts[MAX_INSERTS - 1] != {19{8'hA5}} || script[MAX_APB - 1] != {4'h5, {17{8'hA5}}})
       fail($sformatf("case %s is incomplete", case_name));
     if (info[INFO_FORMAT] != FORMAT)
@@ -210,6 +211,7 @@ module nereid_sova_tb;
     logic [151:0] second;
     int sample;
     seen = rel_out_data[128 * chunk +: 128];
+    rel_checks++;
     case (code)
       2'd0: begin
         if (seen !== passing)
@@ -250,8 +252,11 @@ module nereid_sova_tb;
     endcase
   endtask
 
+  // Expect flags: [0] smp_out_valid, [1] smp_out_sync, [2] rel_out_valid,
+  // [3] rel_out_valid either way, [4] valids defined, [5] smp_out_data
+  // defined, [15:6] chunk codes, [16] rel_out_data defined
   task automatic check(int t);
-    logic [15:0] flags;
+    logic [19:0] flags;
     logic [127:0] source;
     logic [639:0] samples;
     logic [639:0] reliabilities;
@@ -267,11 +272,14 @@ module nereid_sova_tb;
     if (flags[5]) begin
       source = stim[t - 2];
       samples = word_of(source, 0);
-      reliabilities = source[3] ? word_of(source, 5) : '0;
       for (int chunk = 0; chunk < 5; chunk++)
         if (smp_out_data[128 * chunk +: 128] !== samples[128 * chunk +: 128])
           fail($sformatf("cycle %0d smp_out_data chunk %0d: %032h, expected %032h",
                          t, chunk, smp_out_data[128 * chunk +: 128], samples[128 * chunk +: 128]));
+    end
+    if (flags[16]) begin
+      source = stim[t - 2];
+      reliabilities = source[3] ? word_of(source, 5) : '0;
       for (int chunk = 0; chunk < 5; chunk++)
         check_chunk(t, chunk, flags[6 + 2 * chunk +: 2], reliabilities[128 * chunk +: 128]);
     end
@@ -382,7 +390,8 @@ module nereid_sova_tb;
       if (latency_min != latency_max)
         fail($sformatf("latency spread from %0d to %0d cycles", latency_min, latency_max));
     end
-    $display("case %s: %0d cycles, %0d APB accesses, %0d errors", case_name, cycles, apb_done, errors);
+    $display("case %s: %0d cycles, %0d APB accesses, %0d rel_out_data chunks checked, %0d errors",
+             case_name, cycles, apb_done, rel_checks, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
