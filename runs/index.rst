@@ -244,3 +244,14 @@ that the commit then took in.
      - 
      - 
      - 
+   * - tile-signoff-3
+     - d78b9b9
+     - sova_tile
+     - sign-off, PASS
+     - +27.1
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 6,345
+     - 42,108
