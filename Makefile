@@ -161,24 +161,34 @@ endef
 
 # Abstract views of a level, each in a session of its own, since a view
 # written with several corners loaded takes the slow clock-to-output. They
-# come from the final database, with extracted wires. The level's config.mk
-# names SLOW_, TYPICAL_ and FAST_LIB_FILES.
+# come from the final database, with wires extracted by the open extractor
+# from the final DEF. ASAP7 has one set of RC rules, so one SPEF serves
+# every corner. The level's config.mk names SLOW_, TYPICAL_ and
+# FAST_LIB_FILES.
 VIEW_CORNERS = slow typical fast
 
 define views_level
 $(1)_VIEWS = $$(BUILD)/$(1)/views
 $(1)_VIEW_STAGE ?= 6_final
 $(1)_VIEW_FILES = $$($(1)_VIEWS)/$(1).lef $$(foreach corner,$$(VIEW_CORNERS),$$($(1)_VIEWS)/$(1)_$$(corner).lib)
+$(1)_VIEW_SPEF = $$($(1)_VIEWS)/$(1).spef
 
-$$($(1)_VIEWS)/$(1).lef: $$($(1)_RESULTS)/$$($(1)_VIEW_STAGE).odb flow/common/abstract.tcl
+$$($(1)_VIEW_SPEF): $$(BUILD)/$(1)/final.def flow/common/extract.tcl
+	mkdir -p $$(dir $$@)
+	$$($(1)_FLOW) $$(VIEW_FLOW_ARGS) run RUN_SCRIPT=$$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=extract \
+	  EXTRACT_DEF=$$(abspath $$<) EXTRACT_SPEF=$$(abspath $$@)
+
+$$($(1)_VIEWS)/$(1).lef: $$($(1)_RESULTS)/$$($(1)_VIEW_STAGE).odb $$($(1)_VIEW_SPEF) flow/common/abstract.tcl
 	mkdir -p $$(dir $$@)
 	$$($(1)_FLOW) run CORNERS=slow VIEW_KIND=lef VIEW_DIR=$$(abspath $$(dir $$@)) \
-	  ABSTRACT_STAGE=$$($(1)_VIEW_STAGE) RUN_SCRIPT=$$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_lef
+	  ABSTRACT_STAGE=$$($(1)_VIEW_STAGE) ABSTRACT_SPEF=$$(abspath $$($(1)_VIEW_SPEF)) \
+	  RUN_SCRIPT=$$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_lef
 
-$$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_RESULTS)/$$($(1)_VIEW_STAGE).odb flow/common/abstract.tcl
+$$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_RESULTS)/$$($(1)_VIEW_STAGE).odb $$($(1)_VIEW_SPEF) flow/common/abstract.tcl
 	mkdir -p $$(dir $$@)
 	$$($(1)_FLOW) run CORNERS=$$* VIEW_KIND=lib VIEW_DIR=$$(abspath $$(dir $$@)) \
-	  ABSTRACT_STAGE=$$($(1)_VIEW_STAGE) RUN_SCRIPT=$$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$*
+	  ABSTRACT_STAGE=$$($(1)_VIEW_STAGE) ABSTRACT_SPEF=$$(abspath $$($(1)_VIEW_SPEF)) \
+	  RUN_SCRIPT=$$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$*
 
 .PHONY: $(1)-views
 $(1)-views: $$($(1)_VIEW_FILES)
@@ -258,8 +268,9 @@ ci: tools-check model-test
 # Sign-off from a clean checkout
 # Every level is built to GDS and judged by a whole sign-off run, tile
 # first, since the top's run reads the tile's; then the project's own
-# checks run on the final data. Every step runs even when one before it
-# failed, and the target fails if any did.
+# checks run on the final data, and the hand-off views are collected.
+# Every step runs even when one before it failed, and the target fails if
+# any did.
 SIGNOFF_THREADS ?= 4
 
 .PHONY: signoff
@@ -270,7 +281,31 @@ signoff:
 	$(MAKE) nereid_sova-final nereid_sova-views || status=1; \
 	signoff run signoff/nereid_sova.toml -j $(SIGNOFF_THREADS) --record || status=1; \
 	$(MAKE) -k checks CHECKS_FROM=final || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
+
+# Hand-off views of the macro
+# The routed macro and the tile it instantiates, with the parasitics of
+# their sign-off runs and the constraints by mode. The SDC of each mode
+# sources the flow SDC, which goes along.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_CORNERS = SS TT FF
+handoff_level = mkdir -p $(HANDOFF)/$(1) && \
+  cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds && \
+  cp $(BUILD)/$(1)/final.v $(HANDOFF)/$(1)/$(1).v && \
+  cp $($(1)_VIEW_FILES) $(HANDOFF)/$(1)/ && \
+  cp constraints/$(1).*.sdc $(HANDOFF)/$(1)/ && \
+  for corner in $(HANDOFF_CORNERS); do \
+    cp $(BUILD)/signoff/$(1)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; \
+  done
+
+.PHONY: handoff
+handoff: sova_tile-final sova_tile-views nereid_sova-final nereid_sova-views
+	rm -rf $(HANDOFF)
+	$(call handoff_level,sova_tile)
+	$(call handoff_level,nereid_sova)
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	@cat $(HANDOFF)/SHA256SUMS
 
 # The project's own checks
 -include scripts/checks.mk

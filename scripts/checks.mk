@@ -17,8 +17,9 @@ OPENROAD_OPEN_EXE ?= $(shell command -v openroad)
 PYTHON ?= python3
 
 .PHONY: checks checks-test
-checks: flat-timing clock-flat vt-share pincheck xcheck scan-shift
-checks-test: flat-timing-test clock-flat-test vt-share-test pincheck-test xcheck-test scan-shift-test
+checks: flat-timing clock-flat vt-share pincheck xcheck scan-shift liberty-check
+checks-test: flat-timing-test clock-flat-test vt-share-test pincheck-test xcheck-test scan-shift-test \
+  liberty-check-test
 
 # A stock-flow session of a level, for its platform's variables
 check_session = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -251,3 +252,45 @@ scan-shift-test: $(SCAN_TILE_NETLIST) $(SCAN_TILE_FILES) $(CELL_MODELS) scripts/
 	  > $(CHECKS)/scan-test/shift.log 2>&1
 	grep '^FAIL chain [0-3]: the pattern did not come out' $(CHECKS)/scan-test/shift.log
 	@echo "scan check failed on the cut chain, as it must"
+
+# Liberty views against the extracted layout
+# Each level's views are compared with the final netlist and the parasitics
+# of its own sign-off run, whatever CHECKS_FROM says, since the views come
+# from the final database. One session a corner.
+LIBERTY_LEVELS ?= sova_tile nereid_sova
+LIBERTY_CORNERS = slow typical fast
+liberty_spef_slow = SS
+liberty_spef_typical = TT
+liberty_spef_fast = FF
+LIBERTY_SIGNOFF_sova_tile ?= $(BUILD)/signoff/sova_tile
+LIBERTY_SIGNOFF_nereid_sova ?= $(BUILD)/signoff/nereid_sova
+LIBERTY_PLANT_PIN ?= col_rd_valid
+
+liberty_session = $(call check_session,$(1),$(STA_EXE)) RUN_SCRIPT=$(CURDIR)/scripts/liberty_check.tcl \
+  RUN_LOG_NAME_STEM=liberty_$(basename $(notdir $(4))) LIBERTY_CORNER=$(2) LIBERTY_VIEW=$(abspath $(3)) \
+  LIBERTY_NETLIST=$(abspath $(LIBERTY_SIGNOFF_$(1))/layout/final.v) \
+  LIBERTY_SPEF=$(abspath $(LIBERTY_SIGNOFF_$(1))/parasitics/$(liberty_spef_$(2)).spef) \
+  LIBERTY_SDC=$(abspath $($(1)_SDC)) LIBERTY_REPORT=$(abspath $(4))
+
+liberty_view = $($(1)_VIEWS)/$(1)_$(2).lib
+
+.PHONY: liberty-check liberty-check-test
+liberty-check: $(foreach level,$(LIBERTY_LEVELS),$(foreach corner,$(LIBERTY_CORNERS),$(call liberty_view,$(level),$(corner))))
+	@mkdir -p $(CHECKS)/liberty
+	@status=0; \
+	$(foreach level,$(LIBERTY_LEVELS),$(foreach corner,$(LIBERTY_CORNERS),\
+	  $(call check_log,$(call liberty_session,$(level),$(corner),$(call liberty_view,$(level),$(corner)),\
+	    $(CHECKS)/liberty/$(level)_$(corner).csv),$(CHECKS)/liberty/$(level)_$(corner).log,liberty $(level) $(corner));)) \
+	exit $$status
+
+# The check must fail on a copy of the tile's slow view whose clock-to-output
+# arc of one pin is 5% faster
+liberty-check-test: $(call liberty_view,sova_tile,slow) scripts/plant.py
+	@mkdir -p $(CHECKS)/liberty-test
+	$(PYTHON) scripts/plant.py liberty-scale --pin $(LIBERTY_PLANT_PIN) $(call liberty_view,sova_tile,slow) \
+	  $(CHECKS)/liberty-test/sova_tile_slow.lib
+	! $(call liberty_session,sova_tile,slow,$(CHECKS)/liberty-test/sova_tile_slow.lib,$(CHECKS)/liberty-test/slow.csv) \
+	  > $(CHECKS)/liberty-test/slow.log 2>&1
+	grep '^FAIL liberty sova_tile slow' $(CHECKS)/liberty-test/slow.log
+	grep -F 'miss output late $(LIBERTY_PLANT_PIN) ' $(CHECKS)/liberty-test/slow.log
+	@echo "Liberty check failed on the scaled arc, as it must"

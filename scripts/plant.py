@@ -75,14 +75,65 @@ def reset_removed(args):
     open(args.output, "w").write(text)
 
 
+def group_end(text, start):
+    depth = 0
+    for at in range(start, len(text)):
+        if text[at] == "{":
+            depth += 1
+        elif text[at] == "}":
+            depth -= 1
+            if depth == 0:
+                return at + 1
+    sys.exit("plant: a group of the view is not closed")
+
+
+def scale_table(values, factor):
+    return re.sub(r'"([^"]*)"',
+                  lambda row: '"' + ",".join(f"{float(number) * factor:.6g}" for number in row.group(1).split(",")) + '"',
+                  values)
+
+
+def liberty_scale(args):
+    """The clock-to-output delay tables of one output pin of a Liberty view made 5% faster."""
+    if not args.pin:
+        sys.exit("plant: liberty-scale needs --pin")
+    text = read(args.input)
+    pin = re.search(rf'\bpin\s*\(\s*"?{re.escape(args.pin)}"?\s*\)\s*\{{', text)
+    if not pin:
+        sys.exit(f"plant: pin {args.pin} not found")
+    end = group_end(text, pin.end() - 1)
+    body = text[pin.end():end]
+
+    scaled = 0
+    pieces = []
+    at = 0
+    for timing in re.finditer(r"\btiming\s*\(\s*\)\s*\{", body):
+        timing_end = group_end(body, timing.end() - 1)
+        group = body[timing.start():timing_end]
+        if re.search(r"\btiming_type\s*:\s*(rising|falling)_edge\s*;", group):
+            group, count = re.subn(r"(\bcell_(?:rise|fall)\s*\([^()]*\)\s*\{\s*values\s*\()([^()]*)(\))",
+                                   lambda table: table.group(1) + scale_table(table.group(2), 0.95) + table.group(3),
+                                   group)
+            scaled += count
+        pieces.append(body[at:timing.start()] + group)
+        at = timing_end
+    pieces.append(body[at:])
+    if scaled == 0:
+        sys.exit(f"plant: {args.pin} has no clock-to-output table")
+    open(args.output, "w").write(text[:pin.end()] + "".join(pieces) + text[end:])
+    print(f"plant: {scaled} clock-to-output tables of {args.pin} scaled by 0.95")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("fault", choices=["clock-chain", "slvt", "pin-shift", "chain-break", "reset-removed"])
+    parser.add_argument("fault", choices=["clock-chain", "slvt", "pin-shift", "chain-break", "reset-removed",
+                                          "liberty-scale"])
     parser.add_argument("input")
     parser.add_argument("output")
+    parser.add_argument("--pin", help="output pin whose arcs liberty-scale changes")
     args = parser.parse_args()
     {"clock-chain": clock_chain, "slvt": slvt, "pin-shift": pin_shift, "chain-break": chain_break,
-     "reset-removed": reset_removed}[args.fault](args)
+     "reset-removed": reset_removed, "liberty-scale": liberty_scale}[args.fault](args)
 
 
 if __name__ == "__main__":

@@ -39,12 +39,7 @@ if {$::clock_tree_built} {
 # Parasitics
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$routed} {
-  # The timer takes extracted wires only from a SPEF
-  set spef $::env(OBJECTS_DIR)/abstract_$::env(VIEW_KIND)_[lindex $::env(CORNERS) 0].spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
+  read_spef $::env(ABSTRACT_SPEF)
 } else {
   estimate_parasitics -placement
 }
