@@ -137,7 +137,7 @@ set_false_path -hold -from [get_cells u_cfgsync.sts_hold*] -to [get_pins {u_cfgs
 
 # Scan paths between the clocks
 # One chain leads with the pclk segment, so its scan_in port reaches a pclk flop, and the segment
-# ends in the lockup latch scan_lockup, which feeds a clk flop. In func scan_en is 0, so no flop
+# ends in the lockup latch scan_lockup, which feeds the first clk flop of a tile chain. In func scan_en is 0, so no flop
 # takes its SI pin and these paths carry nothing, and the two functional periods have no common
 # edge to time them by. In shift both clocks are the tester's one clock and the paths are timed.
 # The latch exists only once the layout flow has stitched the chains.

@@ -60,10 +60,10 @@ reason = "configuration snapshot and status word, held while their request is up
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops after the floorplan and, after global placement, stitches each scan_in port through its top segment into the tile chains that the RTL joins, with the pclk segment and its lockup latch scan_lockup at the head of one chain"
+reason = "the flow swaps in scan flops after the floorplan and, after global placement, stitches each chain from its scan_in port through the two tile chains that the RTL joins and then its top segment to its scan_out port, with the pclk segment and its lockup latch scan_lockup ahead of one tile"
 
 # Lockup latch of the scan chains
 [[allow]]
 what = "latch"
 names = ["scan_lockup"]
-reason = "lockup latch between the pclk and clk scan segments, open while pclk is low; it feeds only the SI pin of the first clk flop, which scan_en 0 deselects"
+reason = "lockup latch between the pclk scan segment and a tile chain, open while pclk is low; it feeds only the tile's chain input, which reaches only the SI pin of a clk flop that scan_en 0 deselects"

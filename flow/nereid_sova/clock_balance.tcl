@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
   set buffer [odb::dbInst_create $block $sram_cell $name]
   $buffer setLocation [expr { round(($pin_x + 2.0 * $side) * $dbu) }] [expr { round($pin_y * $dbu) }]
   $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$buffer findITerm Y] connect $output
   $clock_pin connect $output

@@ -30,7 +30,9 @@ if { [llength $rows] != 4 } {
   utl::error FLW 970 "clock trunk: expected 4 tile rows, found [llength $rows]"
 }
 
-# A clock buffer at a place on the spine, driving a net of its own name
+# A clock buffer at a place on the spine, driving a net named after it.
+# The net takes a suffix, because Verilog readers refuse a cell and a wire
+# of one name.
 proc clock_buffer { name master x y input } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -39,15 +41,15 @@ proc clock_buffer { name master x y input } {
   $inst setLocation [expr { round($x * $dbu) - $width / 2 }] [expr { round($y * $dbu) }]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   [$inst findITerm Y] connect $output
   $output setSigType CLOCK
-  lappend ::clock_trunk_nets $name
+  lappend ::clock_trunk_cells $name
   return $output
 }
 
 set trunk_cell BUFx16f_ASAP7_75t_L
-set ::clock_trunk_nets {}
+set ::clock_trunk_cells {}
 
 # Loads of clk before the trunk takes them over
 set clk_net [[$block findBTerm clk] getNet]
@@ -96,13 +98,13 @@ set ::clock_spine_x $spine_x
 set ::clock_rows $rows
 set ::clock_trunk_cell $trunk_cell
 set ::clock_taps [dict create]
-branch clk_htree_ $rows $net
+branch clk_htree $rows $net
 
 # Clock gates of each row hang on a feed of their own from the root of the
 # H-tree, a stage ahead of the taps. Behind a gate, its own tree takes 90
 # to 150 ps, so the feed brings every gate in early and the balance after
 # the tree delays each one to the mean of the ungated flops.
-set root_net [$block findNet clk_htree_]
+set root_net [$block findNet clk_htree_net]
 set feeds [dict create]
 dict for {number tap} $::clock_taps {
   set y [lindex $rows $number 0]
@@ -137,8 +139,8 @@ foreach iterm $loads {
 }
 
 # The trunk cells keep their sizes
-foreach name $::clock_trunk_nets {
-  if { [regexp {^clk_(trunk|htree)_} $name] } {
+foreach name $::clock_trunk_cells {
+  if { [regexp {^clk_(trunk_|htree)} $name] } {
     set_dont_touch [get_cells $name]
   }
 }

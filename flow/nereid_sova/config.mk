@@ -50,11 +50,14 @@ export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/grid_rc.tcl
 
 # Placement
 # The bus port paths are wire alone, so the flow buffers no port, and the
-# placement hook buffers those that meet logic.
+# placement hook buffers the others. Their buffers are LVT, since the scan
+# port paths are long.
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.45
 export TOP_MAX_WIRE_LENGTH = 200
-export TOP_PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
+export TOP_PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_L
+export TOP_SCAN_OUT_CELL = BUFx16f_ASAP7_75t_L
+export TOP_SCAN_OUT_SPACING = 90
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/place.tcl
 
@@ -78,10 +81,14 @@ export POST_CTS_TCL = $(TOP_DIR)/clock_finish.tcl
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
+# Hold pads on the rel_in_data ports, about 12 ps a cell at FF
+export TOP_HOLD_PAD_CELL = BUFx2_ASAP7_75t_R
+export TOP_HOLD_PAD_STEP = 12
+
 # Routed stage
-# Sign-off's extraction read hold up to 4 ps worse than the flow's own on
-# the shift paths, so the last hold repair keeps 5 ps in hand.
-export TOP_ECO_HOLD_MARGIN = 5
+# Sign-off's extraction read hold a few ps worse than the flow's own on the
+# scan paths, so the last hold repair keeps 10 ps in hand.
+export TOP_ECO_HOLD_MARGIN = 10
 
 # Routing
 # Global routing keeps going until no gcell edge is over capacity. The

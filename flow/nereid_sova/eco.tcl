@@ -54,12 +54,17 @@ puts $report [format "%-52s %6s %9s" sink chain "error_ps"]
 puts [round_line [incr round] [chain_round 1 $report]]
 close $report
 
-# Hold with scan_en at 0, for the reasons given behind the tree. Setup is
-# not repaired here: on extracted wires the repair took the worst slack,
-# at the scan_out ports that it cannot close, from -164 to -205 ps.
+# Setup, then hold, both with scan_en at 0, for the reasons given behind
+# the tree
 global_route -start_incremental
 set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+source [file join [file dirname [info script]] hold_ports.tcl]
+pad_bus_hold
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -max_buffer_percent 50
+release_bus_nets
 unset_case_analysis [get_ports scan_en]
 route_changes repair
 utl::info FLW 981 "eco: repaired slacks [function_slacks] (setup and hold by corner, scan_en at 0)"

@@ -85,7 +85,7 @@ foreach inst [$block getInsts] {
 }
 
 # Serpentine through strips of the given height, north to south, so that
-# each hop is short and a segment ends at the south end of its band
+# each hop is short
 proc serpentine { units strip } {
   set by_strip [dict create]
   foreach unit $units {
@@ -106,9 +106,11 @@ proc serpentine { units strip } {
 }
 set strip 4.32
 
-# Chain k ends in tile k/2 at its scan_in pin 2(k%2), through the tile's
-# chains 2(k%2) and 2(k%2)+1 that the RTL joins. Tiles 0 to 3 stand in the
-# west column and 4 to 7 in the east one, row k/2 % 4 from the south.
+# Chain k enters tile k/2 at its scan_in pin 2(k%2) and passes the tile's
+# chains 2(k%2) and 2(k%2)+1 that the RTL joins. Its top segment follows
+# the tile, from the tile's scan_out pin 2(k%2)+1 to the scan_out port.
+# Tiles 0 to 3 stand in the west column and 4 to 7 in the east one, row
+# k/2 % 4 from the south.
 set chains 16
 set pclk_units [dict get $units pclk]
 set pclk_x 0.0
@@ -117,9 +119,57 @@ foreach unit $pclk_units {
 }
 set pclk_chain [expr { $pclk_x < $middle ? 7 : 15 }]
 
-# Equal top segments: the chain that leads with the pclk segment takes
-# fewer clk units
-set clk_units [dict get $units clk]
+# Port flops
+# Each chain starts at a clk flop next to its scan_in port and ends at one
+# next to its scan_out port. At SS a tile's chain input must be reached
+# about 200 ps before the top's mean clock edge, and its chain output comes
+# about 220 ps after that edge, so neither meets the scan ports' 40% of the
+# period across the die. The chain led by the pclk segment, whose flops
+# lie near the ports, needs no head flop.
+proc port_location { name } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr { double([$box xCenter]) / $dbu }] [expr { double([$box yCenter]) / $dbu }]]
+}
+
+proc take_nearest { pool_name location } {
+  upvar $pool_name pool
+  lassign $location x y
+  set best -1
+  set best_distance 1e9
+  set index 0
+  foreach unit $pool {
+    if { [llength [lindex $unit 2]] == 1 } {
+      set distance [expr { abs([lindex $unit 0] - $x) + abs([lindex $unit 1] - $y) }]
+      if { $distance < $best_distance } {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  if { $best < 0 } {
+    utl::error FLW 968 "stitch: no clk flop is left for the port at $location"
+  }
+  set unit [lindex $pool $best]
+  set pool [lreplace $pool $best $best]
+  return $unit
+}
+
+set pool [dict get $units clk]
+set head_units [dict create]
+set tail_units [dict create]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  if { $chain != $pclk_chain } {
+    dict set head_units $chain [take_nearest pool [port_location [format {scan_in[%d]} $chain]]]
+  }
+  dict set tail_units $chain [take_nearest pool [port_location [format {scan_out[%d]} $chain]]]
+}
+
+# Equal top segments: the chain whose tile is led by the pclk segment takes
+# fewer clk units, and the port flops count
+set clk_units $pool
 set pclk_flops 0
 foreach unit $pclk_units {
   incr pclk_flops [llength [lindex $unit 2]]
@@ -128,7 +178,7 @@ set share [expr { double($flops) / $chains }]
 set quota [dict create]
 set taken 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set left [expr { $chain == $pclk_chain ? $pclk_flops : 0 }]
+  set left [expr { $chain == $pclk_chain ? $pclk_flops + 1 : 2 }]
   set count [expr { int(round(($chain + 1) * $share)) - int(round($chain * $share)) - $left }]
   dict set quota $chain $count
 }
@@ -164,9 +214,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Lockup latch between the pclk and clk segments. It is open while pclk is
-# low, so the first clk flop takes the last pclk bit half a cycle after it
-# left, whatever the two trees' latencies.
+# Lockup latch between the pclk segment and the tile's clk chain. It is
+# open while pclk is low, so the tile's first flop takes the last pclk bit
+# half a cycle after it left, whatever the two trees' latencies.
 set pclk_net [[$block findBTerm pclk] getNet]
 set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
 set latch [odb::dbInst_create $block $latch_master scan_lockup]
@@ -210,7 +260,7 @@ proc source_port { iterm } {
       return [list nothing $inversions]
     }
     set master [[$driver getMaster] getName]
-    if { [string match INV* $master] } {
+    if { [regexp {^(CK)?INV} $master] } {
       incr inversions
     } elseif { ![string match BUF* $master] } {
       return [list "[$driver getName] ($master)" $inversions]
@@ -219,42 +269,34 @@ proc source_port { iterm } {
   }
 }
 
-set ::scan_nets 0
-set report [open $::env(REPORTS_DIR)/scan_chains.csv w]
-puts $report "chain,position,instance,clock"
-set summary {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set tile [dict get $tiles [expr { $chain / 2 }]]
-  set tile_pin [$tile findITerm [format {scan_in[%d]} [expr { 2 * ($chain % 2) }]]]
-  set port [format {scan_in[%d]} $chain]
-  lassign [source_port $tile_pin] source inversions
-  if { $source != $port || $inversions % 2 != 0 } {
-    utl::error FLW 964 "stitch: [$tile getName] scan pin of chain $chain is driven from $source\
-      through $inversions inverters, not from $port"
-  }
-  set port_net [$tile_pin getNet]
-  $tile_pin disconnect
-
-  set cells {}
-  if { $chain == $pclk_chain } {
-    foreach unit [serpentine $pclk_units $strip] {
-      foreach inst [lindex $unit 2] {
-        lappend cells [list $inst pclk]
+# The net on the driver of an output port, behind the buffers and inverter
+# pairs that timing-driven placement may have put on it, and that driver
+proc port_load { bterm } {
+  set net [$bterm getNet]
+  while { 1 } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
       }
     }
-    lappend cells [list $latch pclk]
-  }
-  foreach unit [serpentine [dict get $segments $chain] $strip] {
-    foreach inst [lindex $unit 2] {
-      lappend cells [list $inst clk]
+    if { $driver == "" } {
+      return [list $net ""]
     }
+    set master [[[$driver getInst] getMaster] getName]
+    if { ![regexp {^(BUF|INV|CKINV)} $master] } {
+      return [list $net $driver]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
+}
 
-  set net $port_net
-  set position 0
+# Links a list of cells from a net, and gives the net that the last drives
+proc link_cells { cells net chain position_name report } {
+  upvar $position_name position
   foreach cell $cells {
     lassign $cell inst clock
-    if { [$inst getMaster] == $latch_master } {
+    if { [$inst getMaster] == $::latch_master } {
       [$inst findITerm D] connect $net
       set net [output_net $inst Q]
     } else {
@@ -268,8 +310,75 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     puts $report "$chain,$position,[$inst getName],$clock"
     incr position
   }
-  $tile_pin connect $net
-  lappend summary [list $chain [$tile getName] [$tile_pin getMTerm] $position]
+  return $net
+}
+
+set ::scan_nets 0
+set ::latch_master $latch_master
+set report [open $::env(REPORTS_DIR)/scan_chains.csv w]
+puts $report "chain,position,instance,clock"
+set summary {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set tile [dict get $tiles [expr { $chain / 2 }]]
+  set tile_in [$tile findITerm [format {scan_in[%d]} [expr { 2 * ($chain % 2) }]]]
+  set tile_out [$tile findITerm [format {scan_out[%d]} [expr { 2 * ($chain % 2) + 1 }]]]
+  set port [format {scan_in[%d]} $chain]
+  lassign [source_port $tile_in] source inversions
+  if { $source != $port || $inversions % 2 != 0 } {
+    utl::error FLW 964 "stitch: [$tile getName] scan pin of chain $chain is driven from $source\
+      through $inversions inverters, not from $port"
+  }
+
+  # Head: the port flop, or the pclk segment and the latch, ahead of the
+  # tile
+  set position 0
+  set head {}
+  if { $chain == $pclk_chain } {
+    foreach unit [serpentine $pclk_units $strip] {
+      foreach inst [lindex $unit 2] {
+        lappend head [list $inst pclk]
+      }
+    }
+    lappend head [list $latch pclk]
+  } else {
+    lappend head [list [lindex [dict get $head_units $chain] 2 0] clk]
+  }
+  set port_net [$tile_in getNet]
+  $tile_in disconnect
+  $tile_in connect [link_cells $head $port_net $chain position $report]
+  puts $report "$chain,$position,[$tile getName],clk"
+  incr position
+
+  # Tail: the clk segment, from its south end near the tile, and the port
+  # flop
+  set out_port [$block findBTerm [format {scan_out[%d]} $chain]]
+  lassign [port_load $out_port] out_net driver
+  if { $driver != $tile_out } {
+    set found [expr { $driver == "" ? "nothing" : "[[$driver getInst] getName]/[[$driver getMTerm] getName] ([[[$driver getInst] getMaster] getName])" }]
+    utl::error FLW 967 "stitch: scan_out\[$chain\] is driven from $found, not from [$tile getName]/[[$tile_out getMTerm] getName]"
+  }
+  set tail {}
+  foreach unit [lreverse [serpentine [dict get $segments $chain] $strip]] {
+    foreach inst [lindex $unit 2] {
+      lappend tail [list $inst clk]
+    }
+  }
+  lappend tail [list [lindex [dict get $tail_units $chain] 2 0] clk]
+  $tile_out disconnect
+  set tile_net [odb::dbNet_create $block "scan_net_[incr ::scan_nets]"]
+  $tile_out connect $tile_net
+  set end_net [link_cells $tail $tile_net $chain position $report]
+
+  # The loads of the old port net move to the last flop's output
+  foreach iterm [$out_net getITerms] {
+    $iterm disconnect
+    $iterm connect $end_net
+  }
+  foreach bterm [$out_net getBTerms] {
+    $bterm connect $end_net
+  }
+  odb::dbNet_destroy $out_net
+  lappend summary [list $chain [$tile getName] [$tile_out getMTerm] [expr { [llength $head] + [llength $tail] }]]
 }
 close $report
 
@@ -288,9 +397,9 @@ if { $open > 0 } {
 puts "Top scan segments"
 foreach row $summary {
   lassign $row chain tile mterm count
-  puts [format "  scan_in\[%d\]  %4d cells  into %s/%s" $chain $count $tile [$mterm getName]]
+  puts [format "  chain %2d  %4d top cells, the tile's part ending at %s/%s" $chain $count $tile [$mterm getName]]
 }
-puts "  pclk segment of $pclk_flops flops and scan_lockup lead chain $pclk_chain"
+puts "  pclk segment of $pclk_flops flops and scan_lockup lead the tile of chain $pclk_chain"
 
 global_connect
 

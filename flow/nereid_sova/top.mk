@@ -16,11 +16,13 @@ $(BUILD)/nereid_sova/final.gds: $(TOP_TILE_GDS)
 $(nereid_sova_RESULTS)/1_synth.odb: $(TOP_TILE_VIEW_FILES)
 $(nereid_sova_RESULTS)/2_floorplan.odb: flow/nereid_sova/macros.tcl flow/nereid_sova/swap.tcl
 $(nereid_sova_RESULTS)/3_place.odb: flow/nereid_sova/stitch.tcl
+$(nereid_sova_RESULTS)/4_cts.odb $(nereid_sova_RESULTS)/5_1_grt.odb: flow/nereid_sova/hold_ports.tcl
 
 # The routed stage sets the clock chains again on extracted wires before
 # its repair.
 nereid_sova_ECO_SCRIPT = flow/nereid_sova/eco.tcl
-$(nereid_sova_RESULTS)/5_route.odb: flow/nereid_sova/eco.tcl flow/nereid_sova/clock_chains.tcl
+$(nereid_sova_RESULTS)/5_route.odb: flow/nereid_sova/eco.tcl flow/nereid_sova/clock_chains.tcl \
+  flow/nereid_sova/hold_ports.tcl
 
 # Room and congestion after placement
 $(BUILD)/nereid_sova/place_usage.rpt: $(nereid_sova_RESULTS)/3_place.odb flow/nereid_sova/place_usage.tcl
@@ -34,12 +36,6 @@ $(BUILD)/nereid_sova/clock_%.rpt: $(nereid_sova_RESULTS)/%.odb flow/nereid_sova/
 	$(nereid_sova_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nereid_sova/clock_report.tcl \
 	  RUN_LOG_NAME_STEM=clock_report_$* CLOCK_STAGE=$*
 	cp $(nereid_sova_WORK)/reports/asap7/nereid_sova/base/clock_$*.rpt $@
-
-# Picture of the routed top
-$(BUILD)/nereid_sova/route.png: $(BUILD)/nereid_sova/final.def flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen $(nereid_sova_FLOW) $(VIEW_FLOW_ARGS) run \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture_route \
-	  PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@)
 
 .PHONY: nereid_sova-clock-report
 nereid_sova-clock-report: $(BUILD)/nereid_sova/clock_4_cts.rpt $(BUILD)/nereid_sova/clock_6_final.rpt
