@@ -89,13 +89,9 @@ nereid_sova_EQ_LIBS = $(EQCHECK_LIBS) $(foreach sram,fakeram7_64x256 fakeram7_12
 nereid_sova_EQ_CLOCKS = clk pclk
 nereid_sova_EQ_JOB = "control_rule: off"
 
-# The boxes' pins are compared too, and the layout puts the pclk scan
-# segment in front of one tile's chain input and a top segment behind chain
-# outputs 1 and 3 of every tile. With scan_en at 0 no flop reads them, so
-# the final netlist's copy takes the tiles' chain inputs 0 and 2 from the
-# scan_in ports again, as the RTL does, and the scan outputs are off both
-# sides. The scan shift simulation checks the chains.
-nereid_sova_EQ_FINAL_EDIT = python3 tools/eqcheck_scan.py
+# The boxes' pins are compared too. The layout keeps each tile's chain
+# inputs on the scan_in ports, as the RTL has them, and the scan outputs are
+# off both sides. The scan shift simulation checks the chains.
 
 EQCHECK_LEVELS = sova_tile nereid_sova
 $(foreach level,$(EQCHECK_LEVELS),$(eval $(call eqcheck_level,$(level))))
