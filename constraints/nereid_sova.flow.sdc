@@ -135,16 +135,24 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_cfgsync.s
 # The status word is stable whenever the APB side samples it, so its hold check is cut.
 set_false_path -hold -from [get_cells u_cfgsync.sts_hold*] -to [get_pins {u_cfgsync.status_*/D u_cfgsync.cfg_pending*/D}]
 
-# Scan paths between the clocks
-# One chain leads with the pclk segment, so its scan_in port reaches a pclk flop, and the segment
-# ends in the lockup latch scan_lockup, which feeds the first clk flop of a tile chain. In func scan_en is 0, so no flop
-# takes its SI pin and these paths carry nothing, and the two functional periods have no common
-# edge to time them by. In shift both clocks are the tester's one clock and the paths are timed.
-# The latch exists only once the layout flow has stitched the chains.
+# Scan paths in func
+# In func scan_en is 0, so no flop takes its SI pin and the scan paths carry nothing. In shift both
+# clocks are the tester's one clock and every scan path is timed. The lockup latches exist only
+# once the layout flow has stitched the chains.
 if {![info exists macro_scan_en] || !$macro_scan_en} {
-    set_false_path -from [get_ports scan_in*] -to [get_clocks pclk]
+    # Each scan_in port reaches only a tile's chain input, which with scan_en at 0 reaches no
+    # register of the tile: its equivalence proof holds scan_en at 0 against RTL that never reads
+    # scan_in. The setup check is cut, and the hold check stays.
+    set_false_path -setup -from [get_ports scan_in*]
     set scan_lockup [get_cells -quiet scan_lockup]
     if {[llength $scan_lockup]} {
+        # The pclk segment ends in scan_lockup, on pclk, which feeds a clk flop, and the two
+        # functional periods have no common edge to time it by.
         set_false_path -from $scan_lockup -to [get_clocks clk]
+    }
+    set scan_lockup_clk [get_cells -quiet scan_lockup_clk]
+    if {[llength $scan_lockup_clk]} {
+        # scan_lockup_clk, on clk, leads the pclk segment, with no common edge either.
+        set_false_path -from $scan_lockup_clk -to [get_clocks pclk]
     }
 }

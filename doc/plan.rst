@@ -521,14 +521,15 @@ Scan and clock gating
 =====================
 
 Every flop is scanned. Tiles have four chains. Each of the top's 16 chains
-starts at a top flop next to its ``scan_in`` pin, passes two tile chains and
-ends in its own top segment, whose last flop stands next to its ``scan_out``
-pin. The port flops are needed because a tile's chain pins sit on the far
-side of the die from the scan pins. At SS a tile's chain input must be
-reached about 200 ps before the top's mean clock edge, and its chain output
-comes about 220 ps after it, which leaves too little of the ports' 40% of
-the period for the wire. The ``pclk`` domain has its own segment, which
-leads one chain and reaches its tile through a lockup latch. Clock gates (``sova_clkgate``, with
+enters one tile at its ``scan_in`` pin, passes two tile chains and ends in
+its own top segment, whose last flop stands next to its ``scan_out`` pin.
+That flop is needed because at SS a tile's chain output comes about 220 ps
+after the top's mean clock edge, which leaves too little of the port's 40%
+of the period for the wire across the die. The ``pclk`` domain has its own
+segment inside one top segment, between two lockup latches. In ``func`` the
+setup check from ``scan_in`` is cut, since those pins reach only the tiles'
+chain inputs, which the tile's equivalence proof with ``scan_en`` at 0 shows
+to reach no register. Clock gates (``sova_clkgate``, with
 their test enable on ``scan_en``) stop idle pairs in the tiles and, at the
 top, the collector queue entries, the staging words, the window read data
 registers and the core-side snapshot and status registers, each enabled by

@@ -2,11 +2,15 @@ include = "signoff/nereid_sova.limits.toml"
 design = "design.json"
 
 # synth.v is written by the synthesis step, final.def and final.gds by the top's final step
-# (make nereid_sova-final), and the tile views by the tile's views step.
+# (make nereid_sova-final), and the tile views by the tile's views step. A build folder other
+# than build/ is given with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/nereid_sova/synth.v"
-def = "build/nereid_sova/final.def"
-gds = "build/nereid_sova/final.gds"
+synth = "$build/nereid_sova/synth.v"
+def = "$build/nereid_sova/final.def"
+gds = "$build/nereid_sova/final.gds"
 
 [[mode]]
 name = "func"
@@ -28,9 +32,9 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 # Hardened tile, placed eight times
 [[macro]]
 name = "sova_tile"
-lef = "build/sova_tile/views/sova_tile.lef"
-gds = "build/sova_tile/final.gds"
-lib = { slow = "build/sova_tile/views/sova_tile_slow.lib", typical = "build/sova_tile/views/sova_tile_typical.lib", fast = "build/sova_tile/views/sova_tile_fast.lib" }
+lef = "$build/sova_tile/views/sova_tile.lef"
+gds = "$build/sova_tile/final.gds"
+lib = { slow = "$build/sova_tile/views/sova_tile_slow.lib", typical = "$build/sova_tile/views/sova_tile_typical.lib", fast = "$build/sova_tile/views/sova_tile_fast.lib" }
 
 # Resets
 [[crossing]]
@@ -56,14 +60,22 @@ scheme = "qualified"
 from = ["u_cfgsync.cfg_hold", "u_cfgsync.sts_hold"]
 reason = "configuration snapshot and status word, held while their request is up and taken on the synchronized request"
 
+# Scan data in func
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["g_tile[*].u_tile.scan_in"]
+modes = ["func"]
+reason = "scan data, whose setup check the func constraints cut: with scan_en at 0 a tile's chain input reaches no register, as the tile's equivalence proof with scan_en held at 0 against RTL that never reads scan_in shows; in shift it is timed against clk"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops after the floorplan and, after global placement, stitches each chain from its scan_in port through the two tile chains that the RTL joins and then its top segment to its scan_out port, with the pclk segment and its lockup latch scan_lockup ahead of one tile"
+reason = "the flow swaps in scan flops after the floorplan and, after global placement, stitches each chain from its scan_in port through the two tile chains that the RTL joins and then its top segment to its scan_out port, with the pclk segment between the lockup latches scan_lockup_clk and scan_lockup in one segment"
 
-# Lockup latch of the scan chains
+# Lockup latches of the scan chains
 [[allow]]
 what = "latch"
-names = ["scan_lockup"]
-reason = "lockup latch between the pclk scan segment and a tile chain, open while pclk is low; it feeds only the tile's chain input, which reaches only the SI pin of a clk flop that scan_en 0 deselects"
+names = ["scan_lockup", "scan_lockup_clk"]
+reason = "lockup latches at the two clock changes of the chain that holds the pclk segment, each open while its own clock is low; each feeds only the SI pin of a flop of the other clock, which scan_en 0 deselects"

@@ -120,12 +120,11 @@ foreach unit $pclk_units {
 set pclk_chain [expr { $pclk_x < $middle ? 7 : 15 }]
 
 # Port flops
-# Each chain starts at a clk flop next to its scan_in port and ends at one
-# next to its scan_out port. At SS a tile's chain input must be reached
-# about 200 ps before the top's mean clock edge, and its chain output comes
-# about 220 ps after that edge, so neither meets the scan ports' 40% of the
-# period across the die. The chain led by the pclk segment, whose flops
-# lie near the ports, needs no head flop.
+# Each chain ends at a clk flop next to its scan_out port. At SS a tile's
+# chain output comes about 220 ps after the top's mean clock edge, which
+# leaves too little of the port's 40% of the period for the wire across the
+# die. The chain that holds the pclk segment passes it between lockup
+# latches, after its clk segment and ahead of its port flop.
 proc port_location { name } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -158,17 +157,13 @@ proc take_nearest { pool_name location } {
 }
 
 set pool [dict get $units clk]
-set head_units [dict create]
 set tail_units [dict create]
 for {set chain 0} {$chain < $chains} {incr chain} {
-  if { $chain != $pclk_chain } {
-    dict set head_units $chain [take_nearest pool [port_location [format {scan_in[%d]} $chain]]]
-  }
   dict set tail_units $chain [take_nearest pool [port_location [format {scan_out[%d]} $chain]]]
 }
 
-# Equal top segments: the chain whose tile is led by the pclk segment takes
-# fewer clk units, and the port flops count
+# Equal top segments: the chain with the pclk segment takes fewer clk
+# units, and the port flops count
 set clk_units $pool
 set pclk_flops 0
 foreach unit $pclk_units {
@@ -178,7 +173,7 @@ set share [expr { double($flops) / $chains }]
 set quota [dict create]
 set taken 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set left [expr { $chain == $pclk_chain ? $pclk_flops + 1 : 2 }]
+  set left [expr { $chain == $pclk_chain ? $pclk_flops + 1 : 1 }]
   set count [expr { int(round(($chain + 1) * $share)) - int(round($chain * $share)) - $left }]
   dict set quota $chain $count
 }
@@ -214,16 +209,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Lockup latch between the pclk segment and the tile's clk chain. It is
-# open while pclk is low, so the tile's first flop takes the last pclk bit
-# half a cycle after it left, whatever the two trees' latencies.
-set pclk_net [[$block findBTerm pclk] getNet]
+# Lockup latches around the pclk segment. Each is open while its own clock
+# is low, so the next flop takes the bit half a cycle after it left,
+# whatever the two trees' latencies. scan_lockup_clk, on clk, leads the
+# pclk segment and scan_lockup, on pclk, ends it.
 set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
-set latch [odb::dbInst_create $block $latch_master scan_lockup]
-[$latch findITerm CLK] connect $pclk_net
-set last_pclk [lindex [lindex [lindex [serpentine $pclk_units $strip] end] 2] end]
-$latch setLocation [[$last_pclk getBBox] xMin] [[$last_pclk getBBox] yMin]
-$latch setPlacementStatus PLACED
+set pclk_order [serpentine $pclk_units $strip]
+proc lockup_latch { name clock inst } {
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block $::latch_master $name]
+  [$latch findITerm CLK] connect [[$block findBTerm $clock] getNet]
+  $latch setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+  $latch setPlacementStatus PLACED
+  return $latch
+}
+set ::latch_master $latch_master
+set clk_latch [lockup_latch scan_lockup_clk clk [lindex [lindex $pclk_order 0] 2 0]]
+set latch [lockup_latch scan_lockup pclk [lindex [lindex $pclk_order end] 2 end]]
 
 # Stitch. SDFH has QN alone, so every flop inverts the bit it passes on.
 proc output_net { inst pin } {
@@ -314,7 +316,6 @@ proc link_cells { cells net chain position_name report } {
 }
 
 set ::scan_nets 0
-set ::latch_master $latch_master
 set report [open $::env(REPORTS_DIR)/scan_chains.csv w]
 puts $report "chain,position,instance,clock"
 set summary {}
@@ -329,28 +330,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       through $inversions inverters, not from $port"
   }
 
-  # Head: the port flop, or the pclk segment and the latch, ahead of the
-  # tile
-  set position 0
-  set head {}
-  if { $chain == $pclk_chain } {
-    foreach unit [serpentine $pclk_units $strip] {
-      foreach inst [lindex $unit 2] {
-        lappend head [list $inst pclk]
-      }
-    }
-    lappend head [list $latch pclk]
-  } else {
-    lappend head [list [lindex [dict get $head_units $chain] 2 0] clk]
-  }
-  set port_net [$tile_in getNet]
-  $tile_in disconnect
-  $tile_in connect [link_cells $head $port_net $chain position $report]
-  puts $report "$chain,$position,[$tile getName],clk"
-  incr position
+  puts $report "$chain,0,[$tile getName],clk"
+  set position 1
 
-  # Tail: the clk segment, from its south end near the tile, and the port
-  # flop
+  # Tail: the clk segment, from its south end near the tile, on one chain
+  # the pclk segment between its latches, and the port flop
   set out_port [$block findBTerm [format {scan_out[%d]} $chain]]
   lassign [port_load $out_port] out_net driver
   if { $driver != $tile_out } {
@@ -362,6 +346,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     foreach inst [lindex $unit 2] {
       lappend tail [list $inst clk]
     }
+  }
+  if { $chain == $pclk_chain } {
+    lappend tail [list $clk_latch clk]
+    foreach unit $pclk_order {
+      foreach inst [lindex $unit 2] {
+        lappend tail [list $inst pclk]
+      }
+    }
+    lappend tail [list $latch pclk]
   }
   lappend tail [list [lindex [dict get $tail_units $chain] 2 0] clk]
   $tile_out disconnect
@@ -378,7 +371,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $bterm connect $end_net
   }
   odb::dbNet_destroy $out_net
-  lappend summary [list $chain [$tile getName] [$tile_out getMTerm] [expr { [llength $head] + [llength $tail] }]]
+  lappend summary [list $chain [$tile getName] [$tile_out getMTerm] [llength $tail]]
 }
 close $report
 
@@ -397,9 +390,9 @@ if { $open > 0 } {
 puts "Top scan segments"
 foreach row $summary {
   lassign $row chain tile mterm count
-  puts [format "  chain %2d  %4d top cells, the tile's part ending at %s/%s" $chain $count $tile [$mterm getName]]
+  puts [format "  chain %2d  %4d top cells behind %s/%s" $chain $count $tile [$mterm getName]]
 }
-puts "  pclk segment of $pclk_flops flops and scan_lockup lead the tile of chain $pclk_chain"
+puts "  pclk segment of $pclk_flops flops between scan_lockup_clk and scan_lockup in chain $pclk_chain"
 
 global_connect
 
