@@ -144,15 +144,20 @@ if {![info exists macro_scan_en] || !$macro_scan_en} {
     # register of the tile: its equivalence proof holds scan_en at 0 against RTL that never reads
     # scan_in. The setup check is cut, and the hold check stays.
     set_false_path -setup -from [get_ports scan_in*]
+
+    # The pclk segment ends in scan_lockup, on pclk, which feeds a clk flop, and it is led by
+    # scan_lockup_clk, on clk. The two functional periods have no common edge, so each latch
+    # output is bounded like the other crossings.
     set scan_lockup [get_cells -quiet scan_lockup]
     if {[llength $scan_lockup]} {
-        # The pclk segment ends in scan_lockup, on pclk, which feeds a clk flop, and the two
-        # functional periods have no common edge to time it by.
-        set_false_path -from $scan_lockup -to [get_clocks clk]
+        set_max_delay $crossing_bound -ignore_clock_latency -from $scan_lockup -to [get_clocks clk]
+        # The latch has no fixed phase to clk, so its hold check is cut.
+        set_false_path -hold -from $scan_lockup -to [get_clocks clk]
     }
     set scan_lockup_clk [get_cells -quiet scan_lockup_clk]
     if {[llength $scan_lockup_clk]} {
-        # scan_lockup_clk, on clk, leads the pclk segment, with no common edge either.
-        set_false_path -from $scan_lockup_clk -to [get_clocks pclk]
+        set_max_delay $crossing_bound -ignore_clock_latency -from $scan_lockup_clk -to [get_clocks pclk]
+        # The latch has no fixed phase to pclk, so its hold check is cut.
+        set_false_path -hold -from $scan_lockup_clk -to [get_clocks pclk]
     }
 }
