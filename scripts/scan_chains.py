@@ -11,7 +11,7 @@ import sys
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_(R|L|SL)$")
+INVERTER = re.compile(r"^(CK)?INV\w*_ASAP7_75t_(R|L|SL)$")
 LATCH = re.compile(r"^D[HL]Lx\d_ASAP7_75t_(R|L|SL)$")
 TILE = "sova_tile"
 MAX_PASS_DEPTH = 16
