@@ -582,7 +582,9 @@ the flops around them.
 
 Tiles have M1 and M2 rails and M5 straps, which are the tile's supply pins.
 The top adds M5 straps over the SRAMs and the logic strip and an M8 and M9
-mesh. The static IR drop limit of 3% per rail is shared as 1% inside the tile
+mesh. The tile's M5 straps are fed only where the top's M8 straps cross
+them, so the M8 pitch sets most of the drop on the tiles, and it is 7.2 um
+a rail, against 10.8 um for M9. The static IR drop limit of 3% per rail is shared as 1% inside the tile
 and 2% at the top. For the analysis each 64x256 SRAM draws 1.5 mW and each
 128x64 draws 0.8 mW.
 

@@ -39,9 +39,11 @@ export MACRO_ROWS_HALO_Y = 1.0
 export MACRO_PLACE_HALO = 1.0 1.0
 
 # Power grid
-# M8 and M9 straps in um, one of each rail per pitch
+# M8 and M9 straps in um, one of each rail per pitch. The tiles' M5 supply
+# straps are fed only where M8 crosses them, so the M8 pitch sets the drop
+# on the tiles: 4.7% at 21.6, 3.0% at 10.8 and 2.0% at 7.2.
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
-export TOP_M8_PITCH = 21.6
+export TOP_M8_PITCH = 7.2
 export TOP_M8_WIDTH = 1.6
 export TOP_M8_OFFSET = 4.0
 export TOP_M9_PITCH = 10.8
