@@ -61,7 +61,11 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 source [file join [file dirname [info script]] hold_ports.tcl]
-pad_bus_hold
+
+# Sign-off's extraction read one stage A input 12 ps worse for hold than
+# the flow's own (-1.8 ps against +10), so the data ports are padded here
+# until 20 ps are in hand. Their setup slack is over 50 ps.
+pad_bus_hold 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -max_buffer_percent 50
 release_bus_nets

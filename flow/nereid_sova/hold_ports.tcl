@@ -5,18 +5,21 @@
 # hold repair pads the end of a path, so it would slow the valid path along
 # with the short data path. A data bit that misses hold is padded on its own
 # port net instead, next to its gate, and the valid at its port.
-proc pad_bus_hold {} {
+proc pad_bus_hold { {data_margin ""} } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set cell $::env(TOP_HOLD_PAD_CELL)
   set step $::env(TOP_HOLD_PAD_STEP)
   set margin $::env(HOLD_SLACK_MARGIN)
+  if { $data_margin == "" } {
+    set data_margin $margin
+  }
   set_case_analysis 0 [get_ports scan_en]
   set ports 0
   set pads 0
   foreach port [get_ports rel_in_data*] {
     set slack [get_property $port slack_min]
-    if { $slack >= $margin } {
+    if { $slack >= $data_margin } {
       continue
     }
     set name [get_full_name $port]
@@ -33,7 +36,7 @@ proc pad_bus_hold {} {
     set pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
     set box [[$load getInst] getBBox]
     set location [list [expr { double([$box xMin]) / $dbu }] [expr { double([$box yMin]) / $dbu }]]
-    set count [expr { int(ceil(($margin - $slack) / $step)) }]
+    set count [expr { int(ceil(($data_margin - $slack) / $step)) }]
     for {set index 0} {$index < $count} {incr index} {
       insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -location $location \
         -buffer_name hold_pad -net_name hold_pad_net
