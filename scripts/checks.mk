@@ -36,7 +36,10 @@ endef
 # The level netlists and parasitics that the checks read
 ifeq ($(CHECKS_FROM),final)
 check_netlist = $(BUILD)/signoff/$(1)/layout/final.v
-check_spef = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+final_spef_slow = SS
+final_spef_typical = TT
+final_spef_fast = FF
+check_spef = $(BUILD)/signoff/$(1)/parasitics/$(final_spef_$(2)).spef
 check_def = $(BUILD)/$(1)/final.def
 check_cells_netlist = $(BUILD)/$(1)/final.v
 CHECK_PARASITICS = final netlists with extracted parasitics
