@@ -255,3 +255,58 @@ that the commit then took in.
      - 0
      - 6,345
      - 42,108
+   * - liberty-1
+     - 76f41f1
+     - sova_tile
+     - Liberty views against layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - route-top-1
+     - b4084f5 to b6270ae
+     - nereid_sova
+     - routing, seven builds
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci-4
+     - 1a07bf7
+     - both
+     - CI through routing, PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top-signoff-2
+     - 1a07bf7
+     - nereid_sova
+     - sign-off, FAIL (ir, drc)
+     - +3.3
+     - 0
+     - +0.5 (FF)
+     - 
+     - 0
+     - 10,368
+     - 73,600
+   * - top-signoff-3
+     - b6270ae
+     - nereid_sova
+     - sign-off, stopped at slack
+     - 
+     - 
+     - -1.8 (FF)
+     - 
+     - 
+     - 
+     - 
