@@ -310,3 +310,36 @@ that the commit then took in.
      - 
      - 
      - 
+   * - top-signoff-4
+     - 7b382f7
+     - nereid_sova
+     - sign-off (see record)
+     - +5.8
+     - 0
+     - +6.7 (FF)
+     - 
+     - 
+     - 
+     - 
+   * - ci-5
+     - b5352b4
+     - both
+     - CI through routing, PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - checks-2
+     - 7b382f7
+     - both
+     - own checks on final data
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -92,7 +92,9 @@ chains from scan_in      +0.9 ps     +10.5 ps   slack 36 of 36, equiv, rtl pass;
                                                 constrained fails (latches)
 latch outputs bounded    -0.5 ps     +9.5 ps    whole run top-signoff-2: all pass
                                                 but ir
-M8 pitch 7.2 um          +0.7 ps     +10.2 ps   whole run top-signoff-3
+M8 pitch 7.2 um          +0.7 ps     +10.2 ps   top-signoff-3, stopped at a hold
+                                                miss of -1.8 ps
+bus pads to 20 ps        +0.7 ps     +12.5 ps   whole run top-signoff-4
 =======================  ==========  =========  ==================================
 
 The routed top holds about 24,500 hold buffers, a third of its own cells.

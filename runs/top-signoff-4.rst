@@ -1,0 +1,31 @@
+top-signoff-4: the landed top
+=============================
+
+The top of commit 7b382f7 (M8 straps at 7.2 um, the routed stage's bus
+pads at 20 ps) in a whole run, ``signoff run signoff/nereid_sova.toml -j 4
+--record``, started at 01:23 beside CI and the own checks. Every check
+that had reported by this landing passed::
+
+    PASS  slack        36 of 36 items passed, 600 s
+    PASS  ir           2 of 2 items passed, 1258 s
+    PASS  clocks       16 of 16 items passed, 1534 s
+    PASS  gatesim      24 of 24 items passed, 1723 s
+
+with structure, crossings, equiv, rtl, parasitics, electrical, corners,
+lvs, coverage, power, routing, bench, macros, exceptions, constrained and
+sdc (28 verdicts). The worst slacks, from the run's timing tables:
+
+=====  =====  ===========  ==========
+Mode   Corner Setup (ps)   Hold (ps)
+=====  =====  ===========  ==========
+func   SS     +5.8         +33.6
+func   TT     +120.9       +20.2
+func   FF     +164.1       +6.7
+shift  SS     +1,033       +33.6
+shift  FF     +1,524       +6.7
+=====  =====  ===========  ==========
+
+The static drop is 2.00% on VDD and 1.98% on VSS, on the tiles, against the
+specification's 2%. The mutants and drc checks had not reported at this
+landing; top-signoff-2, on the same grid structure, found the DRC markers
+that ``signoff/pending`` lists, and its mutants passed.
