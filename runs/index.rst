@@ -313,7 +313,7 @@ that the commit then took in.
    * - top-signoff-4
      - 7b382f7
      - nereid_sova
-     - sign-off (see record)
+     - sign-off, FAIL (drc)
      - +5.8
      - 0
      - +6.7 (FF)

@@ -26,6 +26,15 @@ shift  FF     +1,524       +6.7
 =====  =====  ===========  ==========
 
 The static drop is 2.00% on VDD and 1.98% on VSS, on the tiles, against the
-specification's 2%. The mutants and drc checks had not reported at this
-landing; top-signoff-2, on the same grid structure, found the DRC markers
-that ``signoff/pending`` lists, and its mutants passed.
+specification's 2%. The run took 75 minutes and ended::
+
+    FAIL  drc          3 of 5 items passed, 4496 s
+        fail rule/M6.W.2: 1447 of 'Max. vertical width of M6 : 640nm' at (154.20, 288.40) in nereid_sova, ...
+        fail rule/V7.M7.EN.1: 268 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (156.90, 278.38) ...
+    SIGNOFF FAIL nereid_sova (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+The markers are the power via stacks of top-signoff-2, three times as many
+with three times the M8 straps. Their rows in ``signoff/pending`` were added
+after the run had started, so the verdict is FAIL rather than OPEN.
+``runs/signoff.csv`` holds this run's figures (setup +5.8 ps, hold +6.7 ps,
+327.7 mW).
