@@ -22,7 +22,7 @@ flat-timing      FAIL: func SS setup -8.9 ps (TNS -34.2 ps, 10 endpoints)
                  on sample bus inputs; func SS hold +25.6 ps, func FF
                  setup +164.1 ps and hold +8.8 ps, boundary paths +20.2 ps
                  setup and +29.9 ps hold
-clock-flat       not reached at this landing
+clock-flat       not run
 ===============  ==========================================================
 
 The flat setup miss sits on the paths from ``smp_in_data`` to
