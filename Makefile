@@ -52,7 +52,7 @@ $(1)_FLOW = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
   -o $$(abspath $$($(1)_RESULTS))/1_2_yosys.v \
   -o $$(abspath $$($(1)_RESULTS))/1_2_yosys.sdc
 $(1)_CONFIG = flow/$(1)/config.mk
-$(1)_FLOORPLAN_HOOKS ?= $$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl \
+$(1)_FLOORPLAN_HOOKS ?= $$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl flow/$(1)/pdn_stacks.tcl \
   flow/common/scan_swap.tcl flow/common/scan_twin.tcl)
 $(1)_PLACE_HOOKS ?= $$(wildcard flow/$(1)/place.tcl flow/common/scan_stitch.tcl)
 $(1)_CTS_HOOKS ?= $$(wildcard flow/$(1)/clock*.tcl flow/common/clock_*.tcl)

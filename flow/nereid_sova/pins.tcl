@@ -77,8 +77,11 @@ proc inside { y spans } {
 # straps block M6 across the width of each M8 strap, so M6 pins stay out
 # of those bands. The M8 straps of both rails repeat every half pitch,
 # and the offset is that of the first strap's centre.
+# An M6 wire's centre stays a half strap, the M6 spacing of 32 nm and a
+# half wire width of 16 nm from a strap's centre; 0.1 um leaves a track step.
+set band_clearance 0.1
 set m8_half [expr { $::env(TOP_M8_PITCH) / 2.0 }]
-set m8_reach [expr { $::env(TOP_M8_WIDTH) / 2.0 + $clearance }]
+set m8_reach [expr { $::env(TOP_M8_WIDTH) / 2.0 + $band_clearance }]
 set m8_bands {}
 for {set y $::env(TOP_M8_OFFSET)} {$y < $die_height} {set y [expr { $y + $m8_half }]} {
   lappend m8_bands [list [expr { $y - $m8_reach }] [expr { $y + $m8_reach }]]
