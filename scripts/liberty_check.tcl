@@ -591,6 +591,17 @@ foreach run $runs {
     }
     set add -add_delay
   }
+  # An arc of a view relates to one clock. Between clocks that share no
+  # period the timer aligns edges hundreds of nanoseconds apart, which no
+  # arc stands for, so only paths that one clock launches and captures
+  # count.
+  foreach launch $clock_names {
+    foreach capture $clock_names {
+      if {$launch ne $capture} {
+        set_false_path -from [get_clocks $launch] -to [get_clocks $capture]
+      }
+    }
+  }
   if {![dict get $run derated]} {
     unset_timing_derate
   }
@@ -618,6 +629,7 @@ foreach run $runs {
   set inputs_seen {}
   set outputs_seen {}
   set clocks_seen {}
+  set paths_seen {}
   foreach arc [dict get $run arcs] {
     dict with arc {}
     set measured ""
@@ -655,7 +667,10 @@ foreach run $runs {
         set basis [expr {abs($measured)}]
       }
       combinational* {
-        set figures [combinational_delays $related $pin $transition]
+        if {![dict exists $paths_seen $related $pin $transition]} {
+          dict set paths_seen $related $pin $transition [combinational_delays $related $pin $transition]
+        }
+        set figures [dict get $paths_seen $related $pin $transition]
         set side [lindex $kind 1]
         if {[dict exists $figures $side]} {
           set measured [dict get $figures $side]
