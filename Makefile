@@ -246,16 +246,32 @@ early-check: sova_tile-place-report sova_tile-check sova_tile-check-test sova_ti
 	signoff run signoff/sova_tile.toml --early $(BUILD)/sova_tile/3_place.def --out $(CI_OUT)/sova_tile-early
 	signoff run signoff/nereid_sova.toml --early $(BUILD)/nereid_sova/3_place.def --out $(CI_OUT)/nereid_sova-early
 
-route-check: sova_tile-final nereid_sova-final sova_tile-check-final nereid_sova-check-final
+# The tile's routed checks and proofs run beside the top's flow, which
+# reads only the tile's views and GDS, and those are built first.
+.PHONY: route-check tile-route-check top-route-check tile-layout-check top-layout-check
+tile-route-check: sova_tile-final sova_tile-check-final
 	signoff run signoff/sova_tile.toml --only $(ROUTE_CHECKS) -j $(CI_SIGNOFF_THREADS) --out $(CI_OUT)/sova_tile-route
+
+top-route-check: nereid_sova-final nereid_sova-check-final
 	signoff run signoff/nereid_sova.toml --only $(ROUTE_CHECKS) -j $(CI_SIGNOFF_THREADS) --out $(CI_OUT)/nereid_sova-route
+
+route-check: tile-route-check top-route-check
+
+tile-layout-check: tile-route-check sova_tile-eqcheck sova_tile-eqcheck-test
+top-layout-check: top-route-check nereid_sova-eqcheck nereid_sova-eqcheck-test
 
 equiv-check: $(foreach level,$(EQCHECK_LEVELS),$(level)-eqcheck $(level)-eqcheck-test)
 
-# The layout checks run in order, since stages of one level share the flow's
-# work folder, while the function checks run beside them in the background.
+# Stages of one level share the flow's work folder, so each level's checks
+# run in order, the tile's in the background; the function checks run
+# beside both.
 .PHONY: layout-check
-layout-check: early-check route-check equiv-check
+layout-check: early-check sova_tile-final
+	@$(MAKE) --no-print-directory tile-layout-check > $(CI_OUT)/tile-layout-check.log 2>&1 & tile=$$!; \
+	$(MAKE) --no-print-directory top-layout-check; top=$$?; \
+	wait $$tile; tile_status=$$?; \
+	echo "tile-layout-check, exit $$tile_status:"; cat $(CI_OUT)/tile-layout-check.log; \
+	test $$top -eq 0 && test $$tile_status -eq 0
 
 ci: tools-check model-test
 	@mkdir -p $(CI_OUT)
