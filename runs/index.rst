@@ -343,3 +343,80 @@ that the commit then took in.
      - 
      - 
      - 
+   * - top-signoff-5
+     - db90ad7
+     - nereid_sova
+     - sign-off, FAIL (two stale pending rows)
+     - +0.3
+     - 0
+     - +7.7 (FF)
+     - 
+     - 
+     - 10,054
+     - 71,515
+   * - trial-m8-1
+     - db90ad7, M8 pitch 3.3
+     - nereid_sova
+     - routed, not taken
+     - -1.8 (flow)
+     - 
+     - +12.5 (flow)
+     - 
+     - 
+     - 
+     - 
+   * - ci-6
+     - db90ad7
+     - both
+     - CI through routing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - checks-3
+     - db90ad7
+     - both
+     - own checks on final data, FAIL (flat, liberty)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - liberty-2
+     - db90ad7
+     - nereid_sova
+     - Liberty check at SS, TT, FF, FAIL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci-7
+     - b17f3df
+     - both
+     - CI through routing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top-signoff-6
+     - db90ad7
+     - nereid_sova
+     - sign-off, PASS
+     - +0.3
+     - 0
+     - +7.7 (FF)
+     - 
+     - 
+     - 10,054
+     - 71,515
