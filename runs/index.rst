@@ -420,3 +420,14 @@ that the commit then took in.
      - 
      - 10,054
      - 71,515
+   * - drc-seed-1
+     - db90ad7
+     - nereid_sova
+     - DRC, second draw of windows, PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
