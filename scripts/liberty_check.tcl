@@ -291,6 +291,10 @@ close $copy
 proc load_layout {constraints} {
   read_verilog $::netlist
   link_design $::level
+  set ::port_names {}
+  foreach port [all_inputs] {
+    dict set ::port_names [get_full_name $port] 1
+  }
   set ::clock_tree_built 0
   source $constraints
   set_propagated_clock [all_clocks]
@@ -446,7 +450,7 @@ foreach arc $arcs {
   foreach setting $settings {
     dict set run settings [lrange $setting 0 2] [lindex $setting 3]
   }
-  dict lappend run arcs [dict create kind $kind pin $pin related $related edge $edge transition $transition \
+  dict lappend run arcs [dict create kind $kind pin $pin related $related edge $edge transition $transition sense $sense \
     point $point expected $expected]
   lset runs $chosen $run
 }
@@ -509,9 +513,21 @@ proc input_constraints {port transition} {
 
 # Latest and earliest arrival at an output from a register, by launch clock
 # and edge
+# The search starts at the clock pins in the output's fan-in, so that paths
+# from the inputs, which the combinational arcs stand for, cannot crowd the
+# register paths out of the paths kept.
 proc output_delays {port transition} {
+  set starts {}
+  foreach pin [get_fanin -to [get_ports $port] -startpoints_only -flat] {
+    if {![dict exists $::port_names [get_full_name $pin]]} {
+      lappend starts $pin
+    }
+  }
+  if {[llength $starts] == 0} {
+    return {}
+  }
   set found {}
-  set ends [find_timing_paths -${transition}_to [get_ports $port] -path_delay min_max \
+  set ends [find_timing_paths -from $starts -${transition}_to [get_ports $port] -path_delay min_max \
     -group_path_count 50 -endpoint_path_count 50]
   foreach end $ends {
     if {[[get_property $end startpoint] is_top_level_port]} {
@@ -532,9 +548,16 @@ proc output_delays {port transition} {
   return $found
 }
 
-proc combinational_delays {from to transition} {
+# A unate arc of the view stands for the paths from one edge of its input:
+# the same edge where it is positive, the other where it is negative.
+proc combinational_delays {from to transition sense} {
+  switch -- $sense {
+    positive_unate {set from_option -${transition}_from}
+    negative_unate {set from_option -[opposite $transition]_from}
+    default {set from_option -from}
+  }
   set found {}
-  foreach end [find_timing_paths -from [get_ports $from] -${transition}_to [get_ports $to] -path_delay min_max] {
+  foreach end [find_timing_paths $from_option [get_ports $from] -${transition}_to [get_ports $to] -path_delay min_max] {
     if {![$end is_output_delay]} {
       continue
     }
@@ -549,9 +572,11 @@ proc combinational_delays {from to transition} {
   return $found
 }
 
-# Clock tree insertion, from the timer's latency report
+# Clock tree insertion, from the timer's latency report. The view's insertion
+# reaches every register of the level, those inside its macros too, so the
+# report adds the macros' own clock tree paths.
 proc insertion {clock} {
-  with_output_to_variable text [list report_clock_latency -clock [get_clocks $clock] -digits 4]
+  with_output_to_variable text [list report_clock_latency -clock [get_clocks $clock] -include_internal_latency -digits 4]
   set found {}
   set section ""
   foreach line [split $text \n] {
@@ -667,10 +692,10 @@ foreach run $runs {
         set basis [expr {abs($measured)}]
       }
       combinational* {
-        if {![dict exists $paths_seen $related $pin $transition]} {
-          dict set paths_seen $related $pin $transition [combinational_delays $related $pin $transition]
+        if {![dict exists $paths_seen $related $pin $transition $sense]} {
+          dict set paths_seen $related $pin $transition $sense [combinational_delays $related $pin $transition $sense]
         }
-        set figures [dict get $paths_seen $related $pin $transition]
+        set figures [dict get $paths_seen $related $pin $transition $sense]
         set side [lindex $kind 1]
         if {[dict exists $figures $side]} {
           set measured [dict get $figures $side]
