@@ -38,6 +38,17 @@ own insertion delay from its clock pin to its registers and SRAMs is at most
 FEC. ``pclk`` is a 100 MHz APB clock with no phase relation to ``clk``. Scan
 shift runs both clocks at 100 MHz.
 
+Timing views
+============
+
+The Liberty views (SS, TT and FF) give the bus and APB ports their arcs
+against ``clk`` and ``pclk``, and ``clk`` and ``pclk`` their insertion delay
+to every register inside, the tiles' registers included. ``rst_n`` and
+``presetn`` have no arcs: each enters a two-stage synchronizer, and the
+chip treats them as asynchronous inputs. Inside, the macro's constraints
+bound the path from each of them to its synchronizers to one ``clk`` period
+(705 ps) without clock latency, and cut its hold check.
+
 Reset order
 ===========
 

@@ -45,6 +45,25 @@ if {$routed} {
 }
 utl::info FLW 931 "abstract: stage $::env(ABSTRACT_STAGE), clock tree $::clock_tree_built, routed $routed"
 
+# Asynchronous inputs
+# A reset pin enters a synchronizer, and the constraints bound it only by a
+# maximum delay without clock latency and cut its hold check with -to. A
+# Liberty arc can say neither, and the view writer leaves out exceptions
+# with -to, so it made setup and hold arcs of such paths against the clocks
+# (hold 530 ps and more on the top's resets), which no register of the level
+# has. A false path from each input named in ABSTRACT_ASYNC_INPUTS, which
+# the writer keeps, leaves them without arcs in the views; the integration
+# notes give their bound. Disabling the ports' timing did not: the writer
+# still made the arcs.
+if {[info exists ::env(ABSTRACT_ASYNC_INPUTS)] && [llength $::env(ABSTRACT_ASYNC_INPUTS)] > 0} {
+  set async_ports [get_ports -quiet $::env(ABSTRACT_ASYNC_INPUTS)]
+  if {[llength $async_ports] != [llength $::env(ABSTRACT_ASYNC_INPUTS)]} {
+    utl::error FLW 933 "abstract: ABSTRACT_ASYNC_INPUTS names $::env(ABSTRACT_ASYNC_INPUTS), of which [llength $async_ports] are ports"
+  }
+  set_false_path -from $async_ports
+  utl::info FLW 932 "abstract: no arcs from [join $::env(ABSTRACT_ASYNC_INPUTS) {, }]"
+}
+
 set name $::env(DESIGN_NAME)
 if {$::env(VIEW_KIND) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef

@@ -96,6 +96,13 @@ export TOP_HOLD_PAD_STEP = 12
 # Sign-off's extraction read hold a few ps worse than the flow's own on the
 # scan paths, so the last hold repair keeps 10 ps in hand.
 export TOP_ECO_HOLD_MARGIN = 10
+# Bus input paths keep this much hold at FF when their surplus hold buffers
+# come out: the margin above and the 12 ps by which sign-off's extraction
+# read a stage A input worse, with room for the wires that the removal moves.
+export TOP_TRIM_HOLD_KEEP = 30
+
+# Views: the reset pins enter synchronizers and get no Liberty arcs
+export ABSTRACT_ASYNC_INPUTS = rst_n presetn
 
 # Routing
 # Global routing keeps going until no gcell edge is over capacity. The

@@ -73,6 +73,30 @@ unset_case_analysis [get_ports scan_en]
 route_changes repair
 utl::info FLW 981 "eco: repaired slacks [function_slacks] (setup and hold by corner, scan_en at 0)"
 
+# Surplus hold buffers on the bus inputs come out again. A trimmed port that
+# the routed wires leave under the hold margin goes back to the repair.
+global_route -start_incremental
+set trimmed [trim_bus_hold $::env(TOP_TRIM_HOLD_KEEP)]
+if { [llength $trimmed] > 0 } {
+  route_changes trim
+  set_case_analysis 0 [get_ports scan_en]
+  set short 0
+  foreach port $trimmed {
+    if { [get_property [get_ports $port] slack_min] < $::env(TOP_ECO_HOLD_MARGIN) } {
+      incr short
+    }
+  }
+  if { $short > 0 } {
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -max_buffer_percent 50
+    route_changes trim_repair
+  }
+  unset_case_analysis [get_ports scan_en]
+  utl::info FLW 982 "eco: $short trimmed ports under the hold margin; slacks [function_slacks] (setup and hold by corner, scan_en at 0)"
+} else {
+  global_route -end_incremental
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
