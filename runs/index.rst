@@ -431,3 +431,47 @@ that the commit then took in.
      - 
      - 
      - 
+   * - top-signoff-7
+     - before 28203b5
+     - nereid_sova
+     - sign-off, FAIL (levels: tile GDS rewritten), first hold trim
+     - +12.1
+     - 0
+     - +7.7 (FF)
+     - 
+     - 
+     - 10,042
+     - 
+   * - liberty-3
+     - 28203b5
+     - nereid_sova
+     - Liberty check, corrected, FAIL (927 of 15,604 at SS)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top-signoff-8
+     - this record's commit
+     - nereid_sova
+     - sign-off, PASS, hold trim
+     - +12.1
+     - 0
+     - +7.7 (FF)
+     - 
+     - 
+     - 10,004
+     - 70,906
+   * - checks-4
+     - this record's commit
+     - both
+     - own checks, flat FAIL (-3.8), Liberty FAIL (915 at SS)
+     - -3.8 (flat)
+     - -9.1 (flat)
+     - +8.8 (flat, FF)
+     - 
+     - 
+     - 
+     - 
