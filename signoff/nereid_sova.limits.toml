@@ -77,3 +77,8 @@ min = 20.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 100
+
+# Outline fixed at RTL freeze from the routed tile at 68% and the channels: 299.376 x 455.760 um
+[[goal]]
+figure = "die_area_um2"
+max = 136444

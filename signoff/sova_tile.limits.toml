@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.021]
+
+# Tile outline fixed at RTL freeze at 68% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9745
