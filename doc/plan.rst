@@ -20,7 +20,17 @@ RTL and the testbench follow. The ports and registers are listed in the
 interface document (Nereid-SOVA interface).
 
 The RTL is frozen at commit 5e562c3. A change to it since then needs a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test. One change has been made since:
+
+========================================  ==========================================
+Change                                    Reason
+========================================  ==========================================
+``sova_capture`` zeroes the reliability   Flat timing of checks-4 missed setup at SS
+word behind stage A, with a registered    by 3.8 ps from ``rel_in_valid`` to stage A.
+copy of ``rel_in_valid``, instead of in   The valid port drove 640 gates inside its
+front of it. Nothing changes at the pins. 250 ps budget, and the hold repair put its
+                                          buffers behind those gates.
+========================================  ==========================================
 
 Stream format
 =============
@@ -220,6 +230,8 @@ Both buses pass through two register stages, A and B. ``smp_out_*`` and
   ``rel_out_valid`` are 0.
 
 The stages are not gated and carry every cycle's data, valid or not. The
+zeroing is done between stages A and B on a registered copy of
+``rel_in_valid``, so every bus input pin drives exactly one register. The
 latency ``L`` from the cycle a sample is on ``smp_in_data`` to the cycle its
 reliabilities are on ``rel_out_data`` is exactly 96 cycles for every symbol of
 every accepted block. Slots of owned blocks that were abandoned keep what the

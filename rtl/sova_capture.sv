@@ -58,10 +58,14 @@ module sova_capture
   logic           smp_a_sync;
   logic [BUS-1:0] rel_a_data;
   logic           rel_a_valid;
+  logic           rel_a_keep;
 
+  // Each bus input goes to one flop. Words with rel_in_valid low are zeroed
+  // behind stage A, so the valid port drives one flop and not 640 gates.
   always_ff @(posedge clk) begin
     smp_a_data <= smp_in_data;
-    rel_a_data <= rel_in_data & {BUS{rel_in_valid}};
+    rel_a_data <= rel_in_data;
+    rel_a_keep <= rel_in_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -85,7 +89,8 @@ module sova_capture
 
   always_comb begin
     for (int chunk = 0; chunk < CHUNKS; chunk++) begin
-      rel_b_next[chunk*CHUNK +: CHUNK] = insert_live[chunk] ? insert_data[chunk*CHUNK +: CHUNK] : rel_a_data[chunk*CHUNK +: CHUNK];
+      rel_b_next[chunk*CHUNK +: CHUNK] = insert_live[chunk] ? insert_data[chunk*CHUNK +: CHUNK]
+                                                : rel_a_data[chunk*CHUNK +: CHUNK] & {CHUNK{rel_a_keep}};
     end
   end
 
