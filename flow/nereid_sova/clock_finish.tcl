@@ -28,11 +28,7 @@ proc instance_names {} {
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 set before [instance_names]
-source [file join [file dirname [info script]] hold_ports.tcl]
-pad_bus_hold
-set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 50
-release_bus_nets
 unset_case_analysis [get_ports scan_en]
 detailed_placement
 check_placement -verbose

@@ -88,10 +88,6 @@ export POST_CTS_TCL = $(TOP_DIR)/clock_finish.tcl
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
-# Hold pads on the rel_in_data ports, about 12 ps a cell at FF
-export TOP_HOLD_PAD_CELL = BUFx2_ASAP7_75t_R
-export TOP_HOLD_PAD_STEP = 12
-
 # Routed stage
 # Sign-off's extraction read hold a few ps worse than the flow's own on the
 # scan paths, so the last hold repair keeps 10 ps in hand.

@@ -60,21 +60,15 @@ global_route -start_incremental
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-source [file join [file dirname [info script]] hold_ports.tcl]
-
-# Sign-off's extraction read one stage A input 12 ps worse for hold than
-# the flow's own (-1.8 ps against +10), so the data ports are padded here
-# until 20 ps are in hand. Their setup slack is over 50 ps.
-pad_bus_hold 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -max_buffer_percent 50
-release_bus_nets
 unset_case_analysis [get_ports scan_en]
 route_changes repair
 utl::info FLW 981 "eco: repaired slacks [function_slacks] (setup and hold by corner, scan_en at 0)"
 
 # Surplus hold buffers on the bus inputs come out again. A trimmed port that
 # the routed wires leave under the hold margin goes back to the repair.
+source [file join [file dirname [info script]] hold_ports.tcl]
 global_route -start_incremental
 set trimmed [trim_bus_hold $::env(TOP_TRIM_HOLD_KEEP)]
 if { [llength $trimmed] > 0 } {
