@@ -28,5 +28,8 @@ for index in layout.layer_indexes():
 if copied == 0:
     raise SystemExit("gds_pins: no pin shapes on datatype %d in %s" % (PIN_DATATYPE, input))
 
-layout.write(output)
+# No timestamps, so the same layout always streams to the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(output, options)
 print("gds_pins: %d pin shapes copied to datatype %d" % (copied, DRAWING_DATATYPE))
