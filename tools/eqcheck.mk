@@ -52,16 +52,16 @@ $(1)_EQ_LIBS ?= $$(EQCHECK_LIBS)
 $(1)_EQ_FINAL_EDIT ?= true
 $(1)_EQ_DIR = $$(shell realpath -m $$(BUILD))/$(1)/eqcheck
 
-.PHONY: $(1)-eqcheck $(1)-eqcheck-synth $(1)-eqcheck-final $(1)-eqcheck-test
-$(1)-eqcheck: $(1)-eqcheck-synth $(1)-eqcheck-final
+.PHONY: $(1)-equiv $(1)-equiv-synth $(1)-equiv-final $(1)-equiv-test
+$(1)-equiv: $(1)-equiv-synth $(1)-equiv-final
 
-$(1)-eqcheck-synth: $$(BUILD)/$(1)/synth.v
+$(1)-equiv-synth: $$(BUILD)/$(1)/synth.v
 	$$(call eqcheck_prepare,$(1),$$($(1)_EQ_DIR)/synth,,)
 	cp $$< $$($(1)_EQ_DIR)/synth/in/net.v
 	cd $$($(1)_EQ_DIR)/synth && $$(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || (tail -3 eqcheck.log; exit 1)
 	@tail -1 $$($(1)_EQ_DIR)/synth/eqcheck.log
 
-$(1)-eqcheck-final: $$(BUILD)/$(1)/final.v $$(BUILD)/$(1)/synth.v tools/eqcheck_ports.py
+$(1)-equiv-final: $$(BUILD)/$(1)/final.v $$(BUILD)/$(1)/synth.v tools/eqcheck_ports.py
 	$$(call eqcheck_prepare,$(1),$$($(1)_EQ_DIR)/final,--remove-port $$(EQCHECK_SCAN_OUTPUTS),"constants: {$$(EQCHECK_SCAN_ENABLE): 0}")
 	python3 tools/eqcheck_ports.py $$< $$($(1)_EQ_DIR)/final/in/net.v $$(EQCHECK_SCAN_OUTPUTS)
 	$$($(1)_EQ_FINAL_EDIT) $$($(1)_EQ_DIR)/final/in/net.v
@@ -69,7 +69,7 @@ $(1)-eqcheck-final: $$(BUILD)/$(1)/final.v $$(BUILD)/$(1)/synth.v tools/eqcheck_
 	@tail -1 $$($(1)_EQ_DIR)/final/eqcheck.log
 
 # The final job must fail on a copy with its first INVx1 turned into a buffer
-$(1)-eqcheck-test: $$(BUILD)/$(1)/final.v $$(BUILD)/$(1)/synth.v tools/eqcheck_ports.py
+$(1)-equiv-test: $$(BUILD)/$(1)/final.v $$(BUILD)/$(1)/synth.v tools/eqcheck_ports.py
 	$$(call eqcheck_prepare,$(1),$$($(1)_EQ_DIR)/planted,--remove-port $$(EQCHECK_SCAN_OUTPUTS),"constants: {$$(EQCHECK_SCAN_ENABLE): 0}")
 	sed '0,/^ *INVx1_ASAP7_75t_[RL] /s//BUFx2_ASAP7_75t_R /' $$< > $$($(1)_EQ_DIR)/planted/planted.v
 	! cmp -s $$< $$($(1)_EQ_DIR)/planted/planted.v
@@ -93,5 +93,5 @@ nereid_sova_EQ_JOB = "control_rule: off"
 # inputs on the scan_in ports, as the RTL has them, and the scan outputs are
 # off both sides. The scan shift simulation checks the chains.
 
-EQCHECK_LEVELS = sova_tile nereid_sova
-$(foreach level,$(EQCHECK_LEVELS),$(eval $(call eqcheck_level,$(level))))
+EQUIV_LEVELS = sova_tile nereid_sova
+$(foreach level,$(EQUIV_LEVELS),$(eval $(call eqcheck_level,$(level))))
