@@ -257,10 +257,10 @@ top-route-check: nereid_sova-final nereid_sova-check-final
 
 route-check: tile-route-check top-route-check
 
-tile-layout-check: tile-route-check sova_tile-eqcheck sova_tile-eqcheck-test
-top-layout-check: top-route-check nereid_sova-eqcheck nereid_sova-eqcheck-test
+tile-layout-check: tile-route-check sova_tile-equiv sova_tile-equiv-test
+top-layout-check: top-route-check nereid_sova-equiv nereid_sova-equiv-test
 
-equiv-check: $(foreach level,$(EQCHECK_LEVELS),$(level)-eqcheck $(level)-eqcheck-test)
+equiv-check: $(foreach level,$(EQUIV_LEVELS),$(level)-equiv $(level)-equiv-test)
 
 # Stages of one level share the flow's work folder, so each level's checks
 # run in order, the tile's in the background; the function checks run
