@@ -10,6 +10,8 @@ SHELL := /bin/bash
 
 LEVELS = sova_tile nereid_sova
 CHECK_BAD_PIN = win_data[0]
+# An outline one row taller than the fixed one
+CHECK_BAD_DIE_AREA = 0 0 93.744 104.220
 RTL_FILES ?= rtl/sova_pkg.sv $(filter-out rtl/sova_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 .PHONY: all synth
@@ -142,7 +144,11 @@ $(1)-check-test: $$(BUILD)/$(1)/3_place.def
 	  RUN_LOG_NAME_STEM=check_floorplan_bad_run CHECK_DEF=$$(abspath $$(BUILD)/$(1)/check_bad.def) \
 	  CHECK_STAGE=place > $$(BUILD)/$(1)/check_bad.log 2>&1
 	grep '^FAIL pin sides' $$(BUILD)/$(1)/check_bad.log
-	@echo "floorplan check failed on the bad copy, as it must"
+	! $$($(1)_FLOW) $$(VIEW_FLOW_ARGS) run RUN_SCRIPT=$$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan_bad_outline CHECK_DEF=$$(abspath $$<) CHECK_STAGE=place \
+	  DIE_AREA="$$(CHECK_BAD_DIE_AREA)" > $$(BUILD)/$(1)/check_bad_outline.log 2>&1
+	grep '^FAIL outline' $$(BUILD)/$(1)/check_bad_outline.log
+	@echo "floorplan check failed on the bad copy and on a moved outline, as it must"
 
 # The routed level against the same targets, utilization held closer
 $(1)-check-final: $$(BUILD)/$(1)/final.def

@@ -551,8 +551,19 @@ gated.
 Floorplan
 =========
 
-The outline was fixed at RTL freeze from the routed tile at 68%
-utilization, whose die is 93.744 x 103.950 um:
+Both outlines were fixed at RTL freeze and stand as numbers in the flow
+settings of each level. The floorplan check fails on a layout whose die or
+core differs from them, so a later netlist change cannot move them.
+
+The tile's core was sized from the synthesized cells with every flop
+counted as its scan twin, 5,857 um2. The tree and repair add about 8%, and
+the target utilization is 68%, so the core needs 5,857 x 1.08 / 0.68 =
+9,302 um2. At a height-to-width ratio of 1.11 that is 1,696 sites of
+0.054 um (91.584 um) by 377 rows of 0.27 um (101.790 um). A margin of
+1.08 um (20 sites, 4 rows) on every side gives the die of 93.744 x
+103.950 um, 9,745 um2.
+
+The top was sized from that tile:
 
 =========  ==========================================================  ==========
 Extent     Sum                                                         um

@@ -74,6 +74,31 @@ switch $level {
   }
 }
 
+# Outline
+# The die and core were fixed at RTL freeze and stand in the level's
+# settings; a layout whose outline differs from them fails.
+item "outline" {
+  set ok 1
+  set found {}
+  set wanted {}
+  foreach {name box} [list DIE_AREA $die CORE_AREA $core] {
+    set actual [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    set target [env_or_fail $name]
+    if {[llength $target] != 4} {
+      error "$name is '$target', not four numbers"
+    }
+    foreach value $actual goal $target {
+      if {abs($value - $goal) > 0.0005} {
+        set ok 0
+      }
+    }
+    lappend found [format "%.3f %.3f %.3f %.3f" {*}$actual]
+    lappend wanted $target
+  }
+  verdict "outline" $ok [format "die %s and core %s um, fixed at %s and %s" \
+    [lindex $found 0] [lindex $found 1] [lindex $wanted 0] [lindex $wanted 1]]
+}
+
 # Routing layers
 item "routing layers" {
   set low [env_or_fail MIN_ROUTING_LAYER]

@@ -24,8 +24,11 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/sova_tile_typical.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
 
 # Floorplan
-# Margins in um: SRAM gaps, channels between tile rows, the logic strip in
-# the middle of the spine and the north strip.
+# The outline was fixed at RTL freeze. Margins in um: SRAM gaps, channels
+# between tile rows, the logic strip in the middle of the spine and the
+# north strip.
+export DIE_AREA = 0 0 299.376 455.760
+export CORE_AREA = 0 0 299.376 455.760
 export TOP_SRAM_GAP = 4.5
 export TOP_CHANNEL = 6.0
 export TOP_LOGIC_STRIP = 36.0

@@ -1,4 +1,4 @@
-# Outline of nereid_sova from the tile, the SRAMs and the floorplan margins
+# Planned extents of nereid_sova from the tile, the SRAMs and the margins
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -34,50 +34,19 @@ set sram_width [expr { max($window_width, $collector_width) }]
 set width [expr { 2 * $tile_width + 2 * $gap + 2 * $sram_width + $strip }]
 set height [expr { $rows * $tile_height + ($rows - 1) * $channel + $north }]
 
-# Round the width to whole sites and M5 tracks, and the height to whole
-# rows and M4 tracks. The rounding goes into the logic strip and the
-# north strip.
-foreach lib [[ord::get_db] getLibs] {
-  set site [$lib findSite $::env(PLACE_SITE)]
-  if { $site != "NULL" } {
-    break
-  }
-}
-set site_width [expr { double([$site getWidth]) / $dbu }]
-set row_height [expr { double([$site getHeight]) / $dbu }]
-set tech [ord::get_db_tech]
-set m4_pitch [expr { double([[$tech findLayer M4] getPitch]) / $dbu }]
-set m5_pitch [expr { double([[$tech findLayer M5] getPitch]) / $dbu }]
-
-proc lcm_um { a b dbu } {
-  set x [expr { round($a * $dbu) }]
-  set y [expr { round($b * $dbu) }]
-  set p $x
-  set q $y
-  while { $q != 0 } {
-    set r [expr { $p % $q }]
-    set p $q
-    set q $r
-  }
-  return [expr { double($x / $p * $y) / $dbu }]
-}
-
-set x_step [lcm_um $site_width $m5_pitch $dbu]
-set y_step [lcm_um $row_height $m4_pitch $dbu]
-set die_width [expr { ceil($width / $x_step - 1e-9) * $x_step }]
-set die_height [expr { ceil($height / $y_step - 1e-9) * $y_step }]
+# The outline is fixed, so the planned extents must fit inside it
+lassign $::env(DIE_AREA) x0 y0 x1 y1
+set die_width [expr { $x1 - $x0 }]
+set die_height [expr { $y1 - $y0 }]
 
 puts "Outline of nereid_sova"
 puts [format "  tile %.3f x %.3f, window SRAM %.3f x %.3f, collector SRAM %.3f x %.3f" \
   $tile_width $tile_height $window_width $window_height $collector_width $collector_height]
-puts [format "  width  = 2 x %.3f tile + 2 x %.2f gap + 2 x %.3f SRAM + %.2f strip = %.3f" \
-  $tile_width $gap $sram_width $strip $width]
-puts [format "  height = %d x %.3f tile + %d x %.2f channel + %.2f north strip = %.3f" \
-  $rows $tile_height [expr { $rows - 1 }] $channel $north $height]
-puts [format "  SRAM stack %.3f = %.3f + %.2f + %.3f, %.3f left in the tile row" \
-  $stack_height $window_height $gap $collector_height [expr { $tile_height - $stack_height }]]
-puts [format "  rounded to %.3f x %.3f (steps %.3f and %.3f), height over width %.3f" \
-  $die_width $die_height $x_step $y_step [expr { $die_height / $die_width }]]
-
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) $::env(DIE_AREA)
+puts [format "  width  = 2 x %.3f tile + 2 x %.2f gap + 2 x %.3f SRAM + %.2f strip = %.3f of %.3f" \
+  $tile_width $gap $sram_width $strip $width $die_width]
+puts [format "  height = %d x %.3f tile + %d x %.2f channel + %.2f north strip = %.3f of %.3f" \
+  $rows $tile_height [expr { $rows - 1 }] $channel $north $height $die_height]
+if { $width > $die_width || $height > $die_height } {
+  utl::error FLW 942 [format "The planned extents %.3f x %.3f do not fit the outline %.3f x %.3f." \
+    $width $height $die_width $die_height]
+}

@@ -19,14 +19,13 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
 
 # Floorplan
-# The core holds the synthesized cells, with scan flops, at 68% once the
-# tree and repair have added 8% to them, as they did in the first routed
-# tile.
+# The outline was fixed at RTL freeze. The floorplan check holds the core
+# to 68% once the tree and repair have added 8% to the cells.
+export DIE_AREA = 0 0 93.744 103.950
+export CORE_AREA = 1.080 1.080 92.664 102.870
 export TILE_UTILIZATION = 68
 export TILE_AREA_GROWTH = 1.08
-export TILE_ASPECT = 1.11
 export TILE_MARGIN = 1.08
-export PRE_FLOORPLAN_TCL = $(TILE_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(TILE_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
 
