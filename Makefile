@@ -230,9 +230,11 @@ pictures: $(foreach level,$(FLOW_LEVELS),doc/images/$(level)_place.png doc/image
 # folder, since a run empties its folder.
 CI_OUT = $(BUILD)/ci
 CI_SIGNOFF_THREADS ?= 4
+CHECK_JOBS ?= 7
+CI_TOP_SIGNOFF_THREADS ?= 8
 ROUTE_CHECKS = lock,constrained,sdc,exceptions,placement,macros,grid,routing,parasitics,slack
 
-.PHONY: ci model-test function-check early-check route-check equiv-check
+.PHONY: ci model-test function-check early-check tile-early-check top-early-check route-check equiv-check
 # The committed cases must be what the generator writes now
 model-test:
 	python3 model/test_stream.py
@@ -247,64 +249,85 @@ function-check:
 	signoff run signoff/nereid_sova.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_THREADS) \
 	  --out $(CI_OUT)/nereid_sova-function
 
-early-check: sova_tile-place-report sova_tile-check sova_tile-check-test sova_tile-views \
-  nereid_sova-place-report nereid_sova-check
+tile-early-check: sova_tile-place-report sova_tile-check sova_tile-check-test
 	signoff run signoff/sova_tile.toml --early $(BUILD)/sova_tile/3_place.def --out $(CI_OUT)/sova_tile-early
+
+top-early-check: nereid_sova-place-report nereid_sova-check
 	signoff run signoff/nereid_sova.toml --early $(BUILD)/nereid_sova/3_place.def --out $(CI_OUT)/nereid_sova-early
 
-# The tile's routed checks and proofs run beside the top's flow, which
-# reads only the tile's views and GDS, and those are built first.
-.PHONY: route-check tile-route-check top-route-check tile-layout-check top-layout-check
+early-check: tile-early-check top-early-check
+
+.PHONY: route-check tile-route-check top-route-check tile-layout-check
 tile-route-check: sova_tile-final sova_tile-check-final
 	signoff run signoff/sova_tile.toml --only $(ROUTE_CHECKS) -j $(CI_SIGNOFF_THREADS) --out $(CI_OUT)/sova_tile-route
 
 top-route-check: nereid_sova-final nereid_sova-check-final
-	signoff run signoff/nereid_sova.toml --only $(ROUTE_CHECKS) -j $(CI_SIGNOFF_THREADS) --out $(CI_OUT)/nereid_sova-route
+	signoff run signoff/nereid_sova.toml --only $(ROUTE_CHECKS) -j $(CI_TOP_SIGNOFF_THREADS) \
+	  --out $(CI_OUT)/nereid_sova-route
 
 route-check: tile-route-check top-route-check
 
-tile-layout-check: tile-route-check sova_tile-equiv sova_tile-equiv-test
-top-layout-check: top-route-check nereid_sova-equiv nereid_sova-equiv-test
+tile-layout-check: tile-early-check tile-route-check sova_tile-equiv sova_tile-equiv-test
 
 equiv-check: $(foreach level,$(EQUIV_LEVELS),$(level)-equiv $(level)-equiv-test)
 
-# Stages of one level share the flow's work folder, so each level's checks
-# run in order, the tile's in the background; the function checks run
-# beside both.
+# Stages of one level share the flow's work folder, so each level's steps
+# run in order. Once the tile's views exist, its checks and proofs run in
+# the background beside the top's flow, and the top's early check and
+# proofs beside its routed checks. Every job's log is shown at the end.
+ci_job = $(MAKE) --no-print-directory $(1) > $(CI_OUT)/$(2).log 2>&1
+ci_wait = wait $$$(1); code=$$?; echo "$(1), exit $$code:"; cat $(CI_OUT)/$(1).log; \
+  test $$code -eq 0 || status=1
+
 .PHONY: layout-check
-layout-check: early-check sova_tile-final
-	@$(MAKE) --no-print-directory tile-layout-check > $(CI_OUT)/tile-layout-check.log 2>&1 & tile=$$!; \
-	$(MAKE) --no-print-directory top-layout-check; top=$$?; \
-	wait $$tile; tile_status=$$?; \
-	echo "tile-layout-check, exit $$tile_status:"; cat $(CI_OUT)/tile-layout-check.log; \
-	test $$top -eq 0 && test $$tile_status -eq 0
+layout-check: sova_tile-final sova_tile-views
+	@mkdir -p $(CI_OUT)
+	@status=0; \
+	$(call ci_job,tile-layout-check,tile) & tile=$$!; \
+	$(MAKE) --no-print-directory nereid_sova-place-report nereid_sova-check || status=1; \
+	$(call ci_job,top-early-check,top_early) & top_early=$$!; \
+	$(MAKE) --no-print-directory nereid_sova-final nereid_sova-check-final || status=1; \
+	$(call ci_job,nereid_sova-equiv nereid_sova-equiv-test,top_equiv) & top_equiv=$$!; \
+	$(MAKE) --no-print-directory top-route-check || status=1; \
+	$(call ci_wait,top_equiv); $(call ci_wait,top_early); $(call ci_wait,tile); \
+	exit $$status
 
 ci: tools-check model-test
 	@mkdir -p $(CI_OUT)
-	@$(MAKE) --no-print-directory function-check > $(CI_OUT)/function-check.log 2>&1 & function=$$!; \
-	$(MAKE) --no-print-directory layout-check; layout=$$?; \
-	wait $$function; function_status=$$?; \
-	echo "function-check, exit $$function_status:"; cat $(CI_OUT)/function-check.log; \
-	test $$layout -eq 0 && test $$function_status -eq 0
+	@status=0; \
+	$(call ci_job,function-check,function) & function=$$!; \
+	$(MAKE) --no-print-directory layout-check || status=1; \
+	$(call ci_wait,function); \
+	exit $$status
 
 # Sign-off from a clean checkout
-# Every level is built to GDS and judged by a whole sign-off run, tile
-# first, since the top's run reads the tile's; then the project's own
-# checks run on the final data, and the hand-off views are collected.
-# Every step runs even when one before it failed, and the target fails if
-# any did.
+# Every level is built to GDS and judged by a whole sign-off run. The top's
+# flow reads only the tile's views and GDS, so it runs beside the tile's
+# sign-off, and the top's sign-off, which reads the tile's, comes after
+# both. Then the project's own checks run on the final data, side by side,
+# and the hand-off views are collected. Every step runs even when one before
+# it failed, and the target fails if any did.
 SIGNOFF_THREADS ?= 4
+CHECK_JOBS ?= 7
 
-.PHONY: signoff
+.PHONY: signoff release
 signoff:
+	@mkdir -p $(BUILD)
 	@status=0; \
 	$(MAKE) sova_tile-final sova_tile-views || status=1; \
-	signoff run signoff/sova_tile.toml -j $(SIGNOFF_THREADS) --record || status=1; \
+	signoff run signoff/sova_tile.toml -j $(SIGNOFF_THREADS) --record > $(BUILD)/signoff_sova_tile.log 2>&1 & tile=$$!; \
 	$(MAKE) nereid_sova-final nereid_sova-views || status=1; \
+	wait $$tile || status=1; cat $(BUILD)/signoff_sova_tile.log; \
 	signoff run signoff/nereid_sova.toml -j $(SIGNOFF_THREADS) --record || status=1; \
-	$(MAKE) -k checks CHECKS_FROM=final || status=1; \
+	$(MAKE) -k -j $(CHECK_JOBS) checks CHECKS_FROM=final || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
+
+# The release bars at both levels, each in a folder of its own, so the
+# recorded sign-off runs stay as they are
+release:
+	signoff run signoff/sova_tile.toml --release -j $(SIGNOFF_THREADS) --out $(BUILD)/release/sova_tile
+	signoff run signoff/nereid_sova.toml --release -j $(SIGNOFF_THREADS) --out $(BUILD)/release/nereid_sova
 
 # Hand-off views of the macro
 # The routed macro and the tile it instantiates, with the parasitics of

@@ -17,7 +17,7 @@ OPENROAD_OPEN_EXE ?= $(shell command -v openroad)
 PYTHON ?= python3
 
 .PHONY: checks checks-test
-checks: flat-timing clock-flat vt-share pincheck xcheck scan-shift liberty-check
+checks: liberty-check flat-timing clock-flat vt-share pincheck xcheck scan-shift
 checks-test: flat-timing-test clock-flat-test vt-share-test pincheck-test xcheck-test scan-shift-test \
   liberty-check-test
 
@@ -32,6 +32,25 @@ define check_log
 { $(1) ; } > $(2) 2>&1; code=$$?; grep -E '^(PASS|FAIL) ' $(2); \
 if [ $$code -ne 0 ]; then grep -q '^FAIL ' $(2) || echo "FAIL $(3): stopped with exit code $$code, see $(2)"; status=1; fi
 endef
+
+# A check of several sessions gives each its own target, so that make -j
+# runs them side by side. A session keeps its log and its exit code, and
+# the check then shows the verdicts of all and fails if any session did.
+session_run = { $(1) ; } > $(2) 2>&1; echo $$? > $(basename $(2)).code
+define session_verdicts
+status=0; \
+for log in $(1); do \
+  grep -E '^(PASS|FAIL) ' $$log; code=$$(cat $${log%.log}.code); \
+  if [ "$$code" != 0 ]; then \
+    grep -q '^FAIL ' $$log || echo "FAIL $$(basename $$log .log): stopped with exit code $$code, see $$log"; \
+    status=1; \
+  fi; \
+done; \
+exit $$status
+endef
+
+.PHONY: FORCE
+FORCE:
 
 # The level netlists and parasitics that the checks read
 ifeq ($(CHECKS_FROM),final)
@@ -85,14 +104,18 @@ flat_session = $(call check_session,nereid_sova,$(STA_EXE)) RUN_SCRIPT=$(CURDIR)
   FLAT_SDC=$(abspath $(1)) FLAT_PARASITICS="$(CHECK_PARASITICS)" FLAT_CLOCKS=$(CHECK_CLOCKS) \
   FLAT_REPORT=$(abspath $(4))
 
+FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+flat_mode = $(firstword $(subst _, ,$(1)))
+flat_corner = $(lastword $(subst _, ,$(1)))
+flat_run = $(call flat_session,constraints/nereid_sova.$(call flat_mode,$(1)).sdc,$(call flat_mode,$(1)),$(call flat_corner,$(1)),$(CHECKS)/flat/$(1).rpt)
+
+$(CHECKS)/flat/%.log: $(call check_inputs,$(FLAT_CORNERS)) FORCE
+	@mkdir -p $(dir $@)
+	@$(call session_run,$(call flat_run,$*),$@)
+
 .PHONY: flat-timing flat-timing-test
-flat-timing: $(call check_inputs,$(FLAT_CORNERS))
-	@mkdir -p $(CHECKS)/flat
-	@status=0; \
-	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
-	  $(call check_log,$(call flat_session,constraints/nereid_sova.$(mode).sdc,$(mode),$(corner),\
-	    $(CHECKS)/flat/$(mode)_$(corner).rpt),$(CHECKS)/flat/$(mode)_$(corner).log,flat timing $(mode) $(corner));)) \
-	exit $$status
+flat-timing: $(foreach run,$(FLAT_RUNS),$(CHECKS)/flat/$(run).log)
+	@$(call session_verdicts,$^)
 
 # The check must fail with a clock of 400 ps, which the macro was not built for
 flat-timing-test: $(call check_inputs,slow)
@@ -115,14 +138,13 @@ clock_session = $(call check_session,nereid_sova,$(STA_EXE)) RUN_SCRIPT=$(CURDIR
   CLOCK_TILE_SPEF=$(abspath $(call check_spef,sova_tile,$(2))) \
   CLOCK_SDC=$(abspath constraints/nereid_sova.func.sdc) CLOCK_PARASITICS="$(CHECK_PARASITICS)"
 
+$(CHECKS)/clock/%.log: $(call check_inputs,$(CLOCK_CORNERS)) FORCE
+	@mkdir -p $(dir $@)
+	@$(call session_run,$(call clock_session,$(call check_netlist,nereid_sova),$*),$@)
+
 .PHONY: clock-flat clock-flat-test
-clock-flat: $(call check_inputs,$(CLOCK_CORNERS))
-	@mkdir -p $(CHECKS)/clock
-	@status=0; \
-	$(foreach corner,$(CLOCK_CORNERS),\
-	  $(call check_log,$(call clock_session,$(call check_netlist,nereid_sova),$(corner)),\
-	    $(CHECKS)/clock/$(corner).log,clock tree $(corner));) \
-	exit $$status
+clock-flat: $(foreach corner,$(CLOCK_CORNERS),$(CHECKS)/clock/$(corner).log)
+	@$(call session_verdicts,$^)
 
 # The check must fail when tile 0 takes its clock through 30 more buffers and
 # one SRAM loses its clock. Until the trees are built, insertion and skew
@@ -277,14 +299,18 @@ liberty_session = $(call check_session,$(1),$(STA_EXE)) RUN_SCRIPT=$(CURDIR)/scr
 
 liberty_view = $($(1)_VIEWS)/$(1)_$(2).lib
 
+LIBERTY_RUNS = $(foreach level,$(LIBERTY_LEVELS),$(foreach corner,$(LIBERTY_CORNERS),$(level)_$(corner)))
+liberty_corner = $(lastword $(subst _, ,$(1)))
+liberty_level = $(patsubst %_$(call liberty_corner,$(1)),%,$(1))
+liberty_run = $(call liberty_session,$(call liberty_level,$(1)),$(call liberty_corner,$(1)),$(call liberty_view,$(call liberty_level,$(1)),$(call liberty_corner,$(1))),$(CHECKS)/liberty/$(1).csv)
+
+$(CHECKS)/liberty/%.log: $(foreach run,$(LIBERTY_RUNS),$(call liberty_view,$(call liberty_level,$(run)),$(call liberty_corner,$(run)))) FORCE
+	@mkdir -p $(dir $@)
+	@$(call session_run,$(call liberty_run,$*),$@)
+
 .PHONY: liberty-check liberty-check-test
-liberty-check: $(foreach level,$(LIBERTY_LEVELS),$(foreach corner,$(LIBERTY_CORNERS),$(call liberty_view,$(level),$(corner))))
-	@mkdir -p $(CHECKS)/liberty
-	@status=0; \
-	$(foreach level,$(LIBERTY_LEVELS),$(foreach corner,$(LIBERTY_CORNERS),\
-	  $(call check_log,$(call liberty_session,$(level),$(corner),$(call liberty_view,$(level),$(corner)),\
-	    $(CHECKS)/liberty/$(level)_$(corner).csv),$(CHECKS)/liberty/$(level)_$(corner).log,liberty $(level) $(corner));)) \
-	exit $$status
+liberty-check: $(foreach run,$(LIBERTY_RUNS),$(CHECKS)/liberty/$(run).log)
+	@$(call session_verdicts,$^)
 
 # The check must fail on a copy of the tile's slow view whose clock-to-output
 # arc of one pin is 5% faster
