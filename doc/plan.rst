@@ -603,6 +603,17 @@ flops are the port registers and stay within 35 ps (5% of the period) of the
 mean arrival at every corner. SRAM clock pins are fed about 40 ps ahead of
 the flops around them.
 
+The port budgets count from the mean clock arrival over the registers of
+the design that is timed. In the top's sign-off the tiles are views, so the
+mean covers the top's own flops. Timed flat, as the chip sees the macro,
+the mean covers every flop of the tiles too, and at SS it lies about 21 ps
+later (checks-4). The flat mean is the reference that counts, because it is
+the one the integrator balances on. Every copy in a row is the same layout,
+so equal arrivals at the copies' ``clk`` pins give equal flat means, and
+both sides of an abutted bus path then count their 250 ps from the same
+edge. The top's own port paths must therefore meet their budgets against
+the flat mean as well, which the flat timing check holds them to.
+
 Tiles have M1 and M2 rails and M5 straps, which are the tile's supply pins.
 The top adds M5 straps over the SRAMs and the logic strip and an M8 and M9
 mesh. The tile's M5 straps are fed only where the top's M8 straps cross
