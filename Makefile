@@ -302,26 +302,111 @@ signoff:
 
 # Hand-off views of the macro
 # The routed macro and the tile it instantiates, with the parasitics of
-# their sign-off runs and the constraints by mode. The SDC of each mode
-# sources the flow SDC, which goes along.
+# their sign-off runs, the constraints by mode, and the reports that show
+# what the views were checked against. The SDC of each mode sources the
+# flow SDC, which goes along. Copies keep their dates, by which the
+# manifest finds views older than their layout. Every step runs, and the
+# target fails if any failed.
 HANDOFF = $(BUILD)/handoff
+HANDOFF_LEVELS = sova_tile nereid_sova
 HANDOFF_CORNERS = SS TT FF
-handoff_level = mkdir -p $(HANDOFF)/$(1) && \
-  cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds && \
-  cp $(BUILD)/$(1)/final.v $(HANDOFF)/$(1)/$(1).v && \
-  cp $($(1)_VIEW_FILES) $(HANDOFF)/$(1)/ && \
-  cp constraints/$(1).*.sdc $(HANDOFF)/$(1)/ && \
-  for corner in $(HANDOFF_CORNERS); do \
-    cp $(BUILD)/signoff/$(1)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; \
-  done
+HANDOFF_MODES = flow func shift
+HANDOFF_SRAMS = fakeram7_64x256 fakeram7_128x64
+HANDOFF_KIT = $(FLOW_HOME)/platforms/asap7
+HANDOFF_KIT_FILES = $(foreach sram,$(HANDOFF_SRAMS),lef/$(sram).lef lib/NLDM/$(sram).lib)
+
+# Supply pin and obstruction layers of each level's LEF
+handoff_supply_sova_tile = M5
+handoff_obs_sova_tile = M1 M2 M3 M4 M5
+handoff_supply_nereid_sova = M8 M9
+handoff_obs_nereid_sova = M1 M2 M3 M4 M5 M6 M7 M8 M9
+handoff_children_nereid_sova = --child sova_tile=$(BUILD)/sova_tile/final.gds $(addprefix --abstract ,$(HANDOFF_SRAMS))
+
+lef_check = $(PYTHON) scripts/lef_check.py --def $(BUILD)/$(1)/final.def --lef $(2) --macro $(1) \
+  --supply-layers $(handoff_supply_$(1)) --obs-layers $(handoff_obs_$(1))
+gds_check = $(PYTHON) scripts/gds_check.py --gds $(2) --def $(BUILD)/$(1)/final.def $(handoff_children_$(1))
+
+# source:target pairs of one level
+handoff_files = $(BUILD)/$(1)/final.gds:$(1).gds $(BUILD)/$(1)/final.v:$(1).v \
+  $(foreach file,$($(1)_VIEW_FILES),$(file):$(notdir $(file))) \
+  $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc:$(1).$(mode).sdc) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/signoff/$(1)/parasitics/$(corner).spef:$(1)_$(corner).spef) \
+  $(foreach corner,$(VIEW_CORNERS),$(foreach kind,csv log,\
+    $(CHECKS)/liberty/$(1)_$(corner).$(kind):reports/liberty_$(corner).$(kind)))
+
+# Runs one step into a report of the hand-off and shows its verdict lines
+handoff_step = { $(1) ; } > $(2) 2>&1 || status=1; grep -E '^(PASS|FAIL|NOTE) ' $(2) || { cat $(2); status=1; }
+
+handoff_level = mkdir -p $(HANDOFF)/$(1)/reports; \
+  for pair in $(handoff_files); do \
+    cp -p $${pair%%:*} $(HANDOFF)/$(1)/$${pair\#\#*:} || status=1; \
+  done; \
+  $(call handoff_step,$(call lef_check,$(1),$(HANDOFF)/$(1)/$(1).lef),$(HANDOFF)/$(1)/reports/lef_check.txt); \
+  $(call handoff_step,$(call gds_check,$(1),$(HANDOFF)/$(1)/$(1).gds),$(HANDOFF)/$(1)/reports/gds_check.txt)
 
 .PHONY: handoff
 handoff: sova_tile-final sova_tile-views nereid_sova-final nereid_sova-views
 	rm -rf $(HANDOFF)
-	$(call handoff_level,sova_tile)
-	$(call handoff_level,nereid_sova)
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
-	@cat $(HANDOFF)/SHA256SUMS
+	@status=0; \
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level));) \
+	$(call handoff_step,$(PYTHON) scripts/pin_check.py --def $(BUILD)/nereid_sova/final.def \
+	  --lef $(HANDOFF)/nereid_sova/nereid_sova.lef,$(HANDOFF)/nereid_sova/reports/pin_check.txt); \
+	$(call handoff_step,$(PYTHON) scripts/scan_chains.py --tile $(HANDOFF)/sova_tile/sova_tile.v \
+	  --top $(HANDOFF)/nereid_sova/nereid_sova.v --expect $(HANDOFF)/nereid_sova/reports/scan_chains.hex,\
+	  $(HANDOFF)/nereid_sova/reports/scan_chains.txt); \
+	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --build $(BUILD) \
+	  $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$($(level)_RESULTS)) \
+	  --modes $(HANDOFF_MODES) --pin-level nereid_sova --kit $(HANDOFF_KIT) --kit-file $(HANDOFF_KIT_FILES) \
+	  || status=1; \
+	exit $$status
+
+# Tests of the hand-off checks, each on a faulty copy under $(HANDOFF_TEST)
+HANDOFF_TEST = $(BUILD)/handoff-test
+
+.PHONY: handoff-test handoff-lef-test handoff-gds-test handoff-manifest-test
+handoff-test: handoff-lef-test handoff-gds-test handoff-manifest-test
+
+# The LEF check must fail on a copy with one pin on another layer, VDD off
+# M8 and M9, and no obstruction on M7
+handoff-lef-test: $(nereid_sova_VIEWS)/nereid_sova.lef $(BUILD)/nereid_sova/final.def
+	@mkdir -p $(HANDOFF_TEST)
+	$(PYTHON) scripts/handoff_plant.py lef $< $(HANDOFF_TEST)/nereid_sova.lef --pin apb_sel \
+	  --supply VDD --supply-layers M8 M9 --obs-layer M7
+	! $(call lef_check,nereid_sova,$(HANDOFF_TEST)/nereid_sova.lef) > $(HANDOFF_TEST)/lef_check.txt 2>&1
+	grep '^FAIL nereid_sova signal pins: .*apb_sel' $(HANDOFF_TEST)/lef_check.txt
+	grep '^FAIL nereid_sova supply pin VDD: .*no shape on M8, M9' $(HANDOFF_TEST)/lef_check.txt
+	grep '^FAIL nereid_sova obstructions: .*none on M7' $(HANDOFF_TEST)/lef_check.txt
+	@echo "LEF check failed on the faulty copy, as it must"
+
+# The GDS check must fail when the tile's cell is left as an empty reference
+handoff-gds-test: $(BUILD)/nereid_sova/final.gds $(BUILD)/sova_tile/final.gds
+	@mkdir -p $(HANDOFF_TEST)
+	$(PYTHON) scripts/handoff_plant.py gds-empty-cell $< $(HANDOFF_TEST)/nereid_sova.gds --cell sova_tile
+	! $(call gds_check,nereid_sova,$(HANDOFF_TEST)/nereid_sova.gds) > $(HANDOFF_TEST)/gds_check.txt 2>&1
+	grep '^FAIL nereid_sova geometry: .*without layout: sova_tile' $(HANDOFF_TEST)/gds_check.txt
+	grep '^FAIL nereid_sova merged sova_tile' $(HANDOFF_TEST)/gds_check.txt
+	@echo "GDS check failed on the empty tile, as it must"
+
+# The manifest must fail on a copy of the hand-off without the tile's SS
+# SPEF and with a top LEF dated before its layout
+handoff-manifest-test:
+	test -s $(HANDOFF)/MANIFEST.csv
+	rm -rf $(HANDOFF_TEST)/handoff
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST.csv ! -name SHA256SUMS | while read file; do \
+	  mkdir -p $(abspath $(HANDOFF_TEST))/handoff/$$(dirname $$file); \
+	  ln -s $(abspath $(HANDOFF))/$$file $(abspath $(HANDOFF_TEST))/handoff/$$file; \
+	done
+	rm $(HANDOFF_TEST)/handoff/sova_tile/sova_tile_SS.spef
+	rm $(HANDOFF_TEST)/handoff/nereid_sova/nereid_sova.lef
+	cp $(HANDOFF)/nereid_sova/nereid_sova.lef $(HANDOFF_TEST)/handoff/nereid_sova/
+	touch -d '2000-01-01' $(HANDOFF_TEST)/handoff/nereid_sova/nereid_sova.lef
+	! $(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF_TEST)/handoff --build $(BUILD) \
+	  $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$($(level)_RESULTS)) \
+	  --modes $(HANDOFF_MODES) --pin-level nereid_sova --kit $(HANDOFF_KIT) --kit-file $(HANDOFF_KIT_FILES) \
+	  > $(HANDOFF_TEST)/manifest.txt 2>&1
+	grep '^FAIL hand-off files: .*missing: sova_tile/sova_tile_SS.spef' $(HANDOFF_TEST)/manifest.txt
+	grep '^FAIL nereid_sova age: .*older: nereid_sova/nereid_sova.lef' $(HANDOFF_TEST)/manifest.txt
+	@echo "manifest failed on the missing SPEF and the old LEF, as it must"
 
 # The project's own checks
 -include scripts/checks.mk
