@@ -52,7 +52,8 @@ def gds_empty_cell(source, target, cell_name):
     cell = layout.cell(cell_name)
     if cell is None:
         sys.exit(f"handoff_plant: {source} has no cell {cell_name}")
-    cell.clear()
+    cell.prune_subcells()
+    cell.clear_shapes()
     layout.write(target)
     print(f"planted in {target}: {cell_name} emptied")
 
