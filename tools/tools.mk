@@ -6,7 +6,9 @@ SYNTH_RUN = $(SYNTH_TOOL) $(abspath tools/synth.tcl)
 
 # Place and route: the stock flow drives laypnr in place of openroad
 PNR_TOOL_EXE ?= /usr/local/bin/laypnr
-PNR_FLOW_ARGS = OPENROAD_EXE=$(PNR_TOOL_EXE) PNR_SETTINGS_TCL=$(abspath tools/pnr_settings.tcl)
+PNR_VIEW_SETTINGS = tools/view_settings.tcl
+PNR_FLOW_ARGS = OPENROAD_EXE=$(PNR_TOOL_EXE) PNR_SETTINGS_TCL=$(abspath tools/pnr_settings.tcl) \
+  PNR_VIEW_SETTINGS_TCL=$(abspath $(PNR_VIEW_SETTINGS))
 
 # Pictures and the floorplan check read DEF in open OpenROAD
 VIEW_FLOW_ARGS = OPENROAD_EXE=$(shell command -v openroad)
