@@ -184,7 +184,8 @@ $$($(1)_VIEWS)/$(1).lef: $$($(1)_RESULTS)/$$($(1)_VIEW_STAGE).odb $$($(1)_VIEW_S
 	  ABSTRACT_STAGE=$$($(1)_VIEW_STAGE) ABSTRACT_SPEF=$$(abspath $$($(1)_VIEW_SPEF)) \
 	  RUN_SCRIPT=$$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_lef
 
-$$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_RESULTS)/$$($(1)_VIEW_STAGE).odb $$($(1)_VIEW_SPEF) flow/common/abstract.tcl
+$$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_RESULTS)/$$($(1)_VIEW_STAGE).odb $$($(1)_VIEW_SPEF) flow/common/abstract.tcl \
+  $$(PNR_VIEW_SETTINGS)
 	mkdir -p $$(dir $$@)
 	$$($(1)_FLOW) run CORNERS=$$* VIEW_KIND=lib VIEW_DIR=$$(abspath $$(dir $$@)) \
 	  ABSTRACT_STAGE=$$($(1)_VIEW_STAGE) ABSTRACT_SPEF=$$(abspath $$($(1)_VIEW_SPEF)) \

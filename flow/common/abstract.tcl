@@ -3,6 +3,11 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).odb
 
+# Timing settings of the view sessions
+# The views must time gates whose inputs share a net as sign-off does, and
+# the clock arrival that the constraints measure depends on it too.
+source $::env(PNR_VIEW_SETTINGS_TCL)
+
 # Constraints
 # write_timing_model counts the driving cell of the clock port into every arc,
 # so the views are written from a copy of the original constraints without
