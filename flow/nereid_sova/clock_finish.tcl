@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] clock_balance.tcl]
 detailed_placement
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # The port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1

@@ -16,6 +16,7 @@ $(BUILD)/nereid_sova/final.gds: $(TOP_TILE_GDS)
 $(nereid_sova_RESULTS)/1_synth.odb: $(TOP_TILE_VIEW_FILES)
 $(nereid_sova_RESULTS)/2_floorplan.odb: flow/nereid_sova/macros.tcl flow/nereid_sova/swap.tcl
 $(nereid_sova_RESULTS)/3_place.odb: flow/nereid_sova/stitch.tcl
+$(nereid_sova_RESULTS)/4_cts.odb: flow/nereid_sova/scan_order.tcl
 
 # The routed stage sets the clock chains again on extracted wires before
 # its repair.
