@@ -475,3 +475,14 @@ that the commit then took in.
      - 
      - 
      - 
+   * - hold-1
+     - this record's commit
+     - nereid_sova
+     - slack, power, electrical PASS, scan order along the tree
+     - +16.6
+     - 0
+     - +11.2 (FF)
+     - 
+     - 
+     - 8,801
+     - 56,345
