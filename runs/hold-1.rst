@@ -178,6 +178,12 @@ The power hardly moves. In the workload all hold buffers together drew
 them on scan inputs) drew about 0.8 mW. The scan hops are 45% longer, and their wires load the
 same ``QN`` nets.
 
+The pad change of that run was not taken into the main line. There the
+capture now zeroes invalid reliability words behind stage A, so every
+``rel_in_data`` pin meets one register and no gate, and the pad step and
+its exception were dropped with that change. The scan order was taken as
+it is.
+
 What was not run or not changed
 -------------------------------
 
