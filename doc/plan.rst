@@ -618,9 +618,11 @@ Tiles have M1 and M2 rails and M5 straps, which are the tile's supply pins.
 The top adds M5 straps over the SRAMs and the logic strip and an M8 and M9
 mesh. The tile's M5 straps are fed only where the top's M8 straps cross
 them, so the M8 pitch sets most of the drop on the tiles. The M8 straps are
-0.6 um wide at a pitch of 2.4 um a rail, since the via stacks down to M5 are
-as tall as a strap and M6 may be at most 640 nm tall; M9 has 1.6 um straps
-at 10.8 um. The static IR drop limit of 3% per rail is shared as 1% inside the tile
+0.6 um wide, since the via stacks down to M5 are as tall as a strap and M6
+may be at most 640 nm tall. Long M8 edges must stand 1 um apart (M8.S.8),
+and the two rails alternate, so a pitch of 3.3 um a rail leaves 1.05 um
+between straps. M9 has 1.6 um straps at 5.4 um a rail (1.1 um apart), twice
+as dense as the first grid, which feeds the sparser M8 from more points. The static IR drop limit of 3% per rail is shared as 1% inside the tile
 and 2% at the top. For the analysis each 64x256 SRAM draws 1.5 mW and each
 128x64 draws 0.8 mW.
 

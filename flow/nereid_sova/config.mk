@@ -43,18 +43,19 @@ export MACRO_PLACE_HALO = 1.0 1.0
 
 # Power grid
 # M8 and M9 straps in um, one of each rail per pitch. The tiles' M5 supply
-# straps are fed only where M8 crosses them, so the M8 pitch sets the drop
-# on the tiles: 4.7% at 21.6, 3.0% at 10.8 and 2.0% at 7.2 with 1.6 um
-# straps. The via stacks down to M5 are as tall as an M8 strap, and M6 may
-# be at most 640 nm tall, so the straps are 0.6 um wide and twice as dense.
-# At 0.6 um the V6 and V7 arrays get the same number of rows, which keeps
-# the V7 cuts enclosed by the M7 of the stack.
+# straps are fed only where M8 crosses them, so the M8 pitch sets most of
+# the drop on the tiles. The via stacks down to M5 are as tall as an M8
+# strap, and M6 may be at most 640 nm tall, so the straps are 0.6 um wide.
+# At that width the V6 and V7 arrays get the same number of rows, which
+# keeps the V7 cuts enclosed by the M7 of the stack. Long M8 and M9 edges
+# need 1 um of space (M8.S.8, M9.S.8), which a pitch of 3.3 gives on M8;
+# the denser M9 makes up for the sparser M8.
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_DIR)/pdn_stacks.tcl
-export TOP_M8_PITCH = 2.4
+export TOP_M8_PITCH = 3.3
 export TOP_M8_WIDTH = 0.6
 export TOP_M8_OFFSET = 4.0
-export TOP_M9_PITCH = 10.8
+export TOP_M9_PITCH = 5.4
 export TOP_M9_WIDTH = 1.6
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/grid_rc.tcl
 
