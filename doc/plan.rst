@@ -22,15 +22,19 @@ interface document (Nereid-SOVA interface).
 The RTL is frozen at commit 5e562c3. A change to it since then needs a reason
 from a report, a review or a failing test. One change has been made since:
 
-========================================  ==========================================
-Change                                    Reason
-========================================  ==========================================
-``sova_capture`` zeroes the reliability   Flat timing of checks-4 missed setup at SS
-word behind stage A, with a registered    by 3.8 ps from ``rel_in_valid`` to stage A.
-copy of ``rel_in_valid``, instead of in   The valid port drove 640 gates inside its
-front of it. Nothing changes at the pins. 250 ps budget, and the hold repair put its
-                                          buffers behind those gates.
-========================================  ==========================================
+==========================================  ==========================================
+Change                                      Reason
+==========================================  ==========================================
+``sova_capture`` zeroes the reliability     Flat timing of checks-4 missed setup at SS
+word behind stage A, with a registered      by 3.8 ps from ``rel_in_valid`` to stage A.
+copy of ``rel_in_valid``, instead of in     The valid port drove 640 gates inside its
+front of it. Nothing changes at the pins.   250 ps budget, and the hold repair put its
+                                            buffers behind those gates.
+==========================================  ==========================================
+
+No recorded run has judged the changed RTL yet. The bench, sign-off and flat
+timing runs in ``runs/`` up to checks-4 and hold-1 were made on the RTL
+before it.
 
 Stream format
 =============
@@ -231,7 +235,10 @@ Both buses pass through two register stages, A and B. ``smp_out_*`` and
 
 The stages are not gated and carry every cycle's data, valid or not. The
 zeroing is done between stages A and B on a registered copy of
-``rel_in_valid``, so every bus input pin drives exactly one register. The
+``rel_in_valid``, so no bus input pin meets a gate before its register.
+Each data, sync and sample valid pin drives one register, and
+``rel_in_valid`` drives two (its stage A flop and the copy for the
+zeroing). The
 latency ``L`` from the cycle a sample is on ``smp_in_data`` to the cycle its
 reliabilities are on ``rel_out_data`` is exactly 96 cycles for every symbol of
 every accepted block. Slots of owned blocks that were abandoned keep what the
@@ -469,15 +476,15 @@ more in each tile. Inside, every reset is synchronous, because ASAP7's scan
 flops have no asynchronous reset, and every clock gate's enable includes the
 reset, so flops behind a stopped gate are reset too.
 
-================  ==========================================  ===============
-Reset             Clears                                      Minimum length
-================  ==========================================  ===============
-``rst_n`` alone   bus valids, grid, candidates, pairs,        8 ``clk``
-                  collector, counters, running configuration  cycles
-``presetn`` alone registers to their reset values,            4 ``pclk``
-                  handshake state on the APB side             cycles
-both              all of the above                            both
-================  ==========================================  ===============
+==================  ==========================================  ===============
+Reset               Clears                                      Minimum length
+==================  ==========================================  ===============
+``rst_n`` alone     bus valids, grid, candidates, pairs,        8 ``clk``
+                    collector, counters, running configuration  cycles
+``presetn`` alone   registers to their reset values,            4 ``pclk``
+                    handshake state on the APB side             cycles
+both                all of the above                            both
+==================  ==========================================  ===============
 
 The core reset needs 3 cycles to reach the top flops and 4 to reach the
 tiles, and then one edge with reset held. Eight cycles cover that with room
@@ -522,9 +529,10 @@ at 0 and ``shift`` has it at 1. In ``shift`` the tester drives ``clk`` and
 there and the lockup latch between the ``clk`` and ``pclk`` scan segments gets
 a real hold check.
 
-Every signal between the clocks goes through ``sova_cfgsync``: the two
-handshakes carry a request and an acknowledge, each through a two-stage
-``sova_sync``, and the data they qualify is held stable from before the
+Apart from the reset synchronizers (see `Resets`_), every signal between
+the clocks goes through ``sova_cfgsync``. The two handshakes carry a
+request and an acknowledge, each through a two-stage ``sova_sync``, and the
+data they qualify is held stable from before the
 request rises until the acknowledge has risen. The constraints bound each
 crossing with a maximum delay of one ``clk`` period, so the data settles
 before the synchronized request samples it.
@@ -536,9 +544,13 @@ Every flop is scanned. Tiles have four chains. Each of the top's 16 chains
 enters one tile at its ``scan_in`` pin, passes two tile chains and ends in
 its own top segment, whose last flop stands next to its ``scan_out`` pin.
 That flop is needed because at SS a tile's chain output comes about 220 ps
-after the top's mean clock edge, which leaves too little of the port's 40%
-of the period for the wire across the die. The ``pclk`` domain has its own
-segment inside one top segment, between two lockup latches. In ``func`` the
+after the top's mean clock edge (route-top-1), which leaves too little of
+the port's 40% of the period for the wire across the die. The ``pclk``
+domain has its own segment inside one top segment, between two lockup
+latches. Each top segment is stitched by location after global placement
+and then linked again along the built clock tree, so that neighbouring
+flops share a leaf or a clock gate and the scan hops need few hold
+buffers (hold-1). The reorder keeps every chain's length. In ``func`` the
 setup check from ``scan_in`` is cut, since those pins reach only the tiles'
 chain inputs, which the tile's equivalence proof with ``scan_en`` at 0 shows
 to reach no register. Clock gates (``sova_clkgate``, with
@@ -556,7 +568,9 @@ settings of each level. The floorplan check fails on a layout whose die or
 core differs from them, so a later netlist change cannot move them.
 
 The tile's core was sized from the synthesized cells with every flop
-counted as its scan twin, 5,857 um2. The tree and repair add about 8%, and
+counted as its scan twin, 5,857 um2 as the floorplan step counted them in
+the build of tile-signoff-2 (the record keeps the resulting die, not this
+count). The tree and repair add about 8% (tile-route-1), and
 the target utilization is 68%, so the core needs 5,857 x 1.08 / 0.68 =
 9,302 um2. At a height-to-width ratio of 1.11 that is 1,696 sites of
 0.054 um (91.584 um) by 377 rows of 0.27 um (101.790 um). A margin of
@@ -575,12 +589,13 @@ outline    rounded up to 0.432 um (sites and M5 tracks) and 2.16 um    299.376 x
            (rows and M4 tracks)                                        455.760
 =========  ==========================================================  ==========
 
-That is 136,444 um2, 1.52 times as tall as wide. Four
-tiles stand in a west column (R0) and four in an east column (MY), with the
-spine between them holding each row's window SRAM above its collector SRAM
-and the top logic strip. A strip along the north edge holds the APB logic,
-the crossings, the reset and the clock entry. Tile rows are separated by
-routing channels of 6 um.
+That is 136,444 um2, 1.52 times as tall as wide. Four tiles stand in a
+west column (R0) and four in an east column (MY), so that every tile's pins
+face the spine between them. In the spine each tile's window SRAM stands
+above its collector SRAM, next to the tile and centred on its row, with the
+top logic strip between the two columns of SRAMs. A strip along the north
+edge holds the APB logic, the crossings, the reset and the clock entry.
+Tile rows are separated by routing channels of 6 um.
 
 Both buses enter on the west edge and leave on the east edge at identical
 offsets and on identical layers (M4 and M6). Pins are spread over the whole
@@ -594,20 +609,36 @@ Clock tree and power grid
 =========================
 
 ``clk`` enters at the north edge above the spine and runs down the spine as a
-buffered trunk, then as an H-tree to one tap per tile row. Each tap drives its
-row's two tile clock pins, its four SRAM clocks and its top flops. The budget
-is 250 ps inside a tile and 320 ps from the pin to the tile clock pins, 570 ps
-nominal and about 600 ps with the 5% late derate, against the specification's
-cap of 650 ps, with skew within 120 ps over all flops and SRAMs. The bus stage
-flops are the port registers and stay within 35 ps (5% of the period) of the
-mean arrival at every corner. SRAM clock pins are fed about 40 ps ahead of
-the flops around them.
+buffered trunk, then as an H-tree to one tap per tile row. Because the rows
+stand in one column, the H-tree folds into a binary tree along the spine.
+Each tap drives its row's two tile clock pins and its ungated top flops.
+The clock gates of a row have a feed of their own from the H-tree root, a
+stage ahead of the taps, and a chain of delay buffers in front of each gate
+brings its flops to the mean arrival of the ungated ones. Each SRAM clock
+pin hangs on the register tree near it through a buffer and a chain, so
+that it is fed about 40 ps ahead of the flops around it (cts-top-1).
+
+The budget is 250 ps inside a tile and 320 ps from the pin to the tile clock
+pins, 570 ps nominal and about 600 ps with the 5% late derate, against the
+specification's cap of 650 ps, with skew within 120 ps over all flops and
+SRAMs. The bus stage flops are the port registers and stay within 35 ps (5%
+of the period) of the mean arrival at every corner.
+
+The built trees do not keep to that split. The routed tile's registers sit
+227 ps behind its clock pin on average at SS (tile-signoff-3), and the
+top's tree reached the tile clock pins at 394 ps (cts-top-1). Timed flat
+over both levels, the latest arrival was 626.2 ps at SS and the skew
+115.1 ps (clock-flat in checks-3 and checks-4, on the layouts of
+top-signoff-5 and top-signoff-8). The clock check has not been run on a
+top built since then, with the reordered scan segments, the changed
+capture and the present power grid.
 
 The port budgets count from the mean clock arrival over the registers of
 the design that is timed. In the top's sign-off the tiles are views, so the
 mean covers the top's own flops. Timed flat, as the chip sees the macro,
-the mean covers every flop of the tiles too, and at SS it lies about 21 ps
-later (checks-4). The flat mean is the reference that counts, because it is
+the mean covers every flop of the tiles too, and at SS its reference pin
+lay 17.2 ps later (602.8 against 585.6 ps on the data of top-signoff-4,
+checks-3). The flat mean is the reference that counts, because it is
 the one the integrator balances on. Every copy in a row is the same layout,
 so equal arrivals at the copies' ``clk`` pins give equal flat means, and
 both sides of an abutted bus path then count their 250 ps from the same
@@ -622,9 +653,18 @@ them, so the M8 pitch sets most of the drop on the tiles. The M8 straps are
 may be at most 640 nm tall. Long M8 edges must stand 1 um apart (M8.S.8),
 and the two rails alternate, so a pitch of 3.3 um a rail leaves 1.05 um
 between straps. M9 has 1.6 um straps at 5.4 um a rail (1.1 um apart), twice
-as dense as the first grid, which feeds the sparser M8 from more points. The static IR drop limit of 3% per rail is shared as 1% inside the tile
-and 2% at the top. For the analysis each 64x256 SRAM draws 1.5 mW and each
-128x64 draws 0.8 mW.
+as dense as the earlier 10.8 um, so that the sparser M8 is fed from more
+points. The static IR drop limit of 3% per rail is shared as 1% inside the
+tile and 2% at the top. For the analysis each 64x256 SRAM draws 1.5 mW and
+each 128x64 draws 0.8 mW.
+
+No recorded run has measured the drop on this grid. The last sign-off
+figures, 1.15% on VDD and 1.11% on VSS (top-signoff-8), are those of M8 at
+2.4 um and M9 at 10.8 um. With M8 at 3.3 um and M9 still at 10.8 um the
+flow's own analysis, which reads lower than sign-off's, gave 1.17% and
+1.23%, and the routed stage missed setup by 1.8 ps (trial-m8-1). The tile's
+own drop is 0.62% (tile-signoff-3). All of these rest on the assumed SRAM
+power, so they are estimates.
 
 Sizes
 =====
@@ -632,9 +672,12 @@ Sizes
 ==========================  ===============================================
 Item                        Plan
 ==========================  ===============================================
-Tile cells                  36,000 at PAIRS = 4 (trial synthesis 37,151)
-Top cells                   34,000 of its own (trial synthesis 34,083;
-                            first planned at 30,000)
-Tile flops                  about 7,000 at PAIRS = 4 (trial synthesis 7,378)
-Bus stage flops             2 x (640 + 640 + 3) = 2,566
+Tile cells                  36,000 at PAIRS = 4 (synthesis 37,346, synth-1)
+Top cells                   34,000 of its own (first planned at 30,000;
+                            synthesis 47,931 in synth-1, 33,946 with the
+                            clock gates, 34,042 at the frozen RTL, xcheck-1)
+Tile flops                  about 7,000 at PAIRS = 4 (synthesis 7,386, synth-1)
+Bus stage flops             1,284 in stage A (640 + 640 + 4, with the copy
+                            of ``rel_in_valid``) and 1,283 in stage B,
+                            2,567 in all
 ==========================  ===============================================
