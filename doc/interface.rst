@@ -120,8 +120,9 @@ Offset   Name            Access  Reset         Fields
 
 The reset levels are a PAM4 eye without memory at -96, -32, 32 and 96. The
 reset value of ID gives PAIRS = 4. STATUS and the counters come from the core
-and read their last snapshot; after an APB reset they read their reset value
-until the first snapshot arrives, about 50 ns later.
+through the status handshake and read the last status received. After an APB
+reset they read their reset value until the first status transfer arrives,
+which by our estimate of the handshake takes about 50 ns.
 
 Errors
 ------
@@ -151,8 +152,8 @@ APB read during a status transfer       Returns the previous status. The APB sid
 Configuration write while not idle      Refused with PSLVERR (see Errors).
 CTRL.ENABLE set while the core drains   Capture stays stopped until the core is idle and has taken the other
 with other fields                       fields, then starts on the configuration that the registers show.
-Counter read during a core reset        Returns the last snapshot received before the reset, then zero once
-                                        the core's first snapshot after the reset arrives.
+Counter read during a core reset        Returns the last status received before the reset, then zero once
+                                        the core's first status transfer after the reset arrives.
 APB access during an APB reset          Not accepted. ``apb_ready`` is 0 until the APB side leaves reset,
                                         and the access then completes.
 Bus word during a core reset            Passes to the outputs with its valid forced to 0. No block is taken.
