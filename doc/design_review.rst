@@ -69,8 +69,8 @@ First review
      - medium
      - Two chunk registers per unit, registered SRAM reads with a queue, and
        the window port schedule in the specification.
-     - assertions in ``sova_winport`` and ``sova_pair`` in every run,
-       ``copies5``, ``copies8``
+     - assertions in ``sova_winport`` and ``sova_pair`` in every RTL bench
+       run, ``copies5``, ``copies8``
    * - DR-8
      - Merge differences reach 126 and saturation at 7 left over 99% of MSB
        reliabilities at 7.
@@ -83,7 +83,8 @@ First review
      - medium
      - The older block wins, and the specification bounds the wait at three
        cycles.
-     - ``copies5``, queue assertion in ``sova_tile``
+     - ``copies5``, the assertion in ``sova_pack`` that a pair holds at most
+       one waiting word
    * - DR-10
      - 330 + 280 ps of insertion became 640 ps with the late derate, and the
        port registers need 35 ps, not 120.
