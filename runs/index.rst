@@ -476,7 +476,7 @@ that the commit then took in.
      - 
      - 
    * - hold-1
-     - this record's commit
+     - before f4e0569, with a bus pad change not taken
      - nereid_sova
      - slack, power, electrical PASS, scan order along the tree
      - +16.6
@@ -486,3 +486,25 @@ that the commit then took in.
      - 
      - 8,801
      - 56,345
+   * - liberty-4
+     - f1c4730, layout of top-signoff-8
+     - nereid_sova
+     - views at SS, TT and FF, 0 of 15,592 arcs off by 3%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top-signoff-9
+     - 68bb729, M8 3.3 and M9 5.4 um
+     - nereid_sova
+     - sign-off FAIL (levels, record), drop 1.34% / 1.32%
+     - +1.7
+     - 0
+     - +12.1 (FF)
+     - 
+     - 0
+     - 10,095
+     - 71,498
