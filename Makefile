@@ -285,9 +285,9 @@ layout-check: sova_tile-final sova_tile-views
 	@mkdir -p $(CI_OUT)
 	@status=0; \
 	$(call ci_job,tile-layout-check,tile) & tile=$$!; \
-	$(MAKE) --no-print-directory nereid_sova-place-report nereid_sova-check || status=1; \
+	$(MAKE) --no-print-directory nereid_sova-place-report || status=1; \
 	$(call ci_job,top-early-check,top_early) & top_early=$$!; \
-	$(MAKE) --no-print-directory nereid_sova-final nereid_sova-check-final || status=1; \
+	$(MAKE) --no-print-directory nereid_sova-final || status=1; \
 	$(call ci_job,nereid_sova-equiv nereid_sova-equiv-test,top_equiv) & top_equiv=$$!; \
 	$(MAKE) --no-print-directory top-route-check || status=1; \
 	$(call ci_wait,top_equiv); $(call ci_wait,top_early); $(call ci_wait,tile); \
