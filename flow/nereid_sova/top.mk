@@ -39,3 +39,12 @@ $(BUILD)/nereid_sova/clock_%.rpt: $(nereid_sova_RESULTS)/%.odb flow/nereid_sova/
 
 .PHONY: nereid_sova-clock-report
 nereid_sova-clock-report: $(BUILD)/nereid_sova/clock_4_cts.rpt $(BUILD)/nereid_sova/clock_6_final.rpt
+
+# Hold buffers of the routed top, by where they end
+$(BUILD)/nereid_sova/hold_report.rpt: $(nereid_sova_RESULTS)/6_final.odb flow/nereid_sova/hold_report.tcl
+	$(nereid_sova_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nereid_sova/hold_report.tcl \
+	  RUN_LOG_NAME_STEM=hold_report REPORT_DIR=$(abspath $(BUILD)/nereid_sova)
+	cat $@
+
+.PHONY: nereid_sova-hold-report
+nereid_sova-hold-report: $(BUILD)/nereid_sova/hold_report.rpt
