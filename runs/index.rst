@@ -508,3 +508,36 @@ that the commit then took in.
      - 0
      - 10,095
      - 71,498
+   * - ci-8
+     - b78d5fc
+     - both
+     - CI exit 0, 46 min on a loaded machine
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - release-1
+     - b78d5fc
+     - sova_tile
+     - sign-off PASS, release bars PASS
+     - +27.1
+     - 0
+     - +8.8 (FF)
+     - 
+     - 0
+     - 6,345
+     - 42,108
+   * - release-1
+     - b78d5fc
+     - nereid_sova
+     - sign-off PASS, every project check PASS, hand-off
+     - +19.1
+     - 0
+     - +11.9 (FF)
+     - 
+     - 0
+     - 8,921
+     - 57,592

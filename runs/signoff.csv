@@ -1,19 +1,19 @@
 name,figure,value
 nereid_sova,bench_latency_cycles,96
 nereid_sova,bench_symbols_per_cycle,20
-nereid_sova,cell_area_um2,10003.6
+nereid_sova,cell_area_um2,8921.46
 nereid_sova,core_area_um2,136444
 nereid_sova,die_area_um2,136444
 nereid_sova,excepted_endpoints,1128
 nereid_sova,exceptions,24
-nereid_sova,hold_slack_ns,0.00774
+nereid_sova,hold_slack_ns,0.011941
 nereid_sova,max_delays_ns,10.705
 nereid_sova,period_ns,0.705
-nereid_sova,power_mw,325.489
-nereid_sova,setup_slack_ns,0.012107
-nereid_sova,synth_cells,34042
-nereid_sova,timed_endpoints,63712
-nereid_sova,wire_length_um,1.3576e+06
+nereid_sova,power_mw,324.915
+nereid_sova,setup_slack_ns,0.019104
+nereid_sova,synth_cells,33259
+nereid_sova,timed_endpoints,63716
+nereid_sova,wire_length_um,1.3573e+06
 sova_tile,bench_latency_cycles,96
 sova_tile,bench_symbols_per_cycle,20
 sova_tile,cell_area_um2,6344.72
