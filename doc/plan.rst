@@ -32,9 +32,9 @@ front of it. Nothing changes at the pins.   250 ps budget, and the hold repair p
                                             buffers behind those gates.
 ==========================================  ==========================================
 
-No recorded run has judged the changed RTL yet. The bench, sign-off and flat
-timing runs in ``runs/`` up to checks-4 and hold-1 were made on the RTL
-before it.
+The release run release-1 judged the changed RTL at both levels: bench,
+coverage, mutants, equivalence, sign-off and flat timing all passed. The
+runs in ``runs/`` up to checks-4 and hold-1 were made on the RTL before it.
 
 Stream format
 =============
@@ -629,9 +629,9 @@ The built trees do not keep to that split. The routed tile's registers sit
 top's tree reached the tile clock pins at 394 ps (cts-top-1). Timed flat
 over both levels, the latest arrival was 626.2 ps at SS and the skew
 115.1 ps (clock-flat in checks-3 and checks-4, on the layouts of
-top-signoff-5 and top-signoff-8). The clock check has not been run on a
-top built since then, with the reordered scan segments, the changed
-capture and the present power grid.
+top-signoff-5 and top-signoff-8). The release layout, with the reordered
+scan segments, the changed capture and the present grid, reads 592.9 ps
+and 110.4 ps at SS (release-1).
 
 The port budgets count from the mean clock arrival over the registers of
 the design that is timed. In the top's sign-off the tiles are views, so the
@@ -658,13 +658,10 @@ points. The static IR drop limit of 3% per rail is shared as 1% inside the
 tile and 2% at the top. For the analysis each 64x256 SRAM draws 1.5 mW and
 each 128x64 draws 0.8 mW.
 
-No recorded run has measured the drop on this grid. The last sign-off
-figures, 1.15% on VDD and 1.11% on VSS (top-signoff-8), are those of M8 at
-2.4 um and M9 at 10.8 um. With M8 at 3.3 um and M9 still at 10.8 um the
-flow's own analysis, which reads lower than sign-off's, gave 1.17% and
-1.23%, and the routed stage missed setup by 1.8 ps (trial-m8-1). The tile's
-own drop is 0.62% (tile-signoff-3). All of these rest on the assumed SRAM
-power, so they are estimates.
+On this grid sign-off reads a static drop of 1.34% on VDD and 1.32% on
+VSS at the top (release-1), against 1.15% and 1.11% with M8 at 2.4 um and
+M9 at 10.8 um (top-signoff-8). The tile's own drop is 0.62%. All of these
+rest on the assumed SRAM power, so they are estimates.
 
 Sizes
 =====
