@@ -12,11 +12,9 @@ after the equalizer sent it (102 cycles at COPIES = 4). Every copy inserts at
 the same latency relative to its own inputs, so the position of a copy in the
 row does not matter.
 
-Figures on this page come from the runs named beside them (see ``runs/``)
-and will be replaced by those of the release run. Tile figures are from run
-tile-signoff-3 and top figures from run top-signoff-8 unless another run is
-named. Figures read from the views are those of the layout of
-top-signoff-8.
+Figures on this page come from the release run, release-1 (see ``runs/``),
+unless another run is named. Figures read from the views are those of the
+hand-off of release-1.
 
 Hand-off views
 ==============
@@ -45,6 +43,8 @@ and ``.log``                        the verdict
 ``reports/pin_check.txt``           west and east bus pins matched, in the DEF and the LEF
                                     (top only)
 ``reports/scan_chains.txt``         length and polarity of every chain (top only)
+``reports/scan_chains.hex``         the chain lengths in the form the scan simulation
+                                    reads (top only)
 ==================================  ===========================================================
 
 ``MANIFEST.csv`` gives every file's level, corner or mode, the sign-off run
@@ -56,12 +56,27 @@ than the layout it describes, when a sign-off run read another layout or
 another version of a file than the one handed off, or when the LEF or GDS
 check fails.
 
+The hand-off of release-1 holds 43 files and four kit views, and its LEF
+and GDS checks pass at both levels.
+
 The kit gives the SRAMs (``fakeram7_64x256`` and ``fakeram7_128x64``) as
 LEF and typical Liberty only, with no layout. The macro's GDS therefore
 references them by name with no shapes, and the chip must merge the
 memories' layout under those names. Their LEF and Liberty are not copied.
 The manifest lists them as ``kit:`` rows with the sha256 of the kit's
 files, so the chip can check that it uses the same ones.
+
+The top's GDS contains the standard cells used in the tile twice over.
+The tile's stream and the kit's both define them, and the merge joined the
+two definitions, so 179 of the tile's cells hold each of their shapes
+twice. The shapes are identical, and the hand-off GDS check found every one
+of the tile's 181 cells with the same shapes and placements as in the
+tile's own GDS. Where the chip's stream defines these cells too, its merge
+should keep one definition of each.
+
+The stream carries no write dates, so the same layout always gives the
+same bytes. The CI build of commit b78d5fc (ci-8) and release-1 wrote
+GDS files with the same sha256 at both levels.
 
 Abutment and pins
 =================
@@ -70,17 +85,17 @@ Copies are placed in the N orientation only. A mirrored copy would put its
 inputs on the east edge, and the buses would no longer meet. Both buses use
 the same offsets and layers on the west and east edges, so a copy's outputs
 meet the next copy's inputs without routing. The pin check shows all 1,283
-west pins matched on the east edge in the DEF and in the LEF (run checks-4).
-The LEF check of the hand-off finds every pin of the DEF in the LEF with the
-same layer, edge and shape:
+west pins matched on the east edge in the DEF and in the LEF. The LEF check
+of the hand-off finds all 2,684 signal pins of the DEF in the LEF with the
+same direction, layer, edge and shape:
 
 =====  =====  =========================================================
 Edge   Layer  Pins
 =====  =====  =========================================================
-west   M4     258 bus inputs
-west   M6     1,025 bus inputs
-east   M4     258 bus outputs
-east   M6     1,025 bus outputs
+west   M4     181 bus inputs
+west   M6     1,102 bus inputs
+east   M4     181 bus outputs
+east   M6     1,102 bus outputs
 north  M5     67 inputs and 50 outputs: resets, ``pclk``, APB and scan
 north  M7     ``clk``, at x = 149.696 um, the centre of the spine
 =====  =====  =========================================================
@@ -128,34 +143,38 @@ a 100 MHz APB clock with no phase relation to ``clk``. The chip balances
 each copy's ``clk`` pin against the equalizer and the FEC with the insertion
 delay from that pin to the macro's registers and SRAMs:
 
-=============================================  ========  ========  ========
-Figure                                         SS        TT        FF
-=============================================  ========  ========  ========
-insertion, latest, flat (checks-4)             626.2 ps  486.0 ps  407.4 ps
-skew over 70,927 clock pins, flat (checks-4)   115.1 ps  86.2 ps   71.4 ps
-``clk`` rise insertion in the views, max       591.4 ps  461.3 ps  387.4 ps
-``clk`` rise insertion in the views, min       469.9 ps  369.7 ps  311.1 ps
-mean arrival at the registers                  526.8 ps  405.7 ps  336.3 ps
-bus port registers from that mean              17.5 ps   20.8 ps   23.0 ps
-=============================================  ========  ========  ========
+==============================================  ========  ========  ========
+Figure                                          SS        TT        FF
+==============================================  ========  ========  ========
+insertion, latest, flat                         592.9 ps  459.4 ps  384.7 ps
+skew over 70,928 clock pins, flat               110.4 ps  84.0 ps   70.4 ps
+``clk`` rise insertion in the views, max        559.2 ps  435.7 ps  365.6 ps
+``clk`` rise insertion in the views, min        441.5 ps  345.7 ps  289.9 ps
+mean arrival at the top's registers             495.7 ps  380.8 ps  315.3 ps
+bus port registers from that mean               10.4 ps   13.7 ps   16.9 ps
+==============================================  ========  ========  ========
 
 The flat figures count from the clock edge at the driving cell that the
 constraints put on ``clk``, with the derates, over both levels and the 16
 SRAMs. The specification caps insertion at 650 ps and skew at 120 ps. The
-view figures are the clock tree paths at 20 ps of input transition, which
-the Liberty check found within 0.03% of the timed layout (checks-4). The last
-two rows are sign-off's clock check of top-signoff-8. The bus port budgets
-of 250 ps count from that mean arrival, and the bus stage flops stay within
-the specification's 35 ps of it.
+latest pin is a flop of tile 4 and the earliest a collector SRAM's clock
+pin. The view figures are the clock tree paths at 20 ps of input
+transition, and the Liberty check found every insertion arc of the views
+within 0.04% of the timed layout. The last two rows come from sign-off's
+clock check of the top, which times the tiles through their views. The bus
+port budgets of 250 ps count from that mean arrival, and the bus stage flops
+stay within the specification's 35 ps of it at every corner.
 
 Between two abutted copies whose ``clk`` pins see the same edge, the views
-leave 130.3 ps of setup at SS (``smp_out_data[353]`` to the next copy's
-``smp_in_data[353]``) and 86.7 ps of hold at FF (``rel_out_data[639]`` to
-``rel_in_data[639]``). We read these from the SS and FF views with 20 ps on
-the clock pin and the next copy's pin capacitance as load. The chip's skew
-between neighbouring copies and its own uncertainty must fit within them.
+leave 108.1 ps of setup at SS (``smp_out_data[357]`` to the next copy's
+``smp_in_data[357]``) and 103.6 ps of hold at FF (``rel_out_data[244]`` to
+``rel_in_data[244]``). We read these from the SS and FF views of release-1
+for all 1,283 bus pins, with 20 ps on the clock pin, the next copy's pin
+capacitance as load and the output transition at the next copy's input. The
+chip's skew between neighbouring copies and its own uncertainty must fit
+within them.
 
-``pclk`` reaches its registers in 99.2 ps at SS in the view (checks-4).
+``pclk`` reaches its registers in 100.4 ps at SS in the view.
 
 In scan shift the tester drives ``clk`` and ``pclk`` in phase from one
 100 MHz clock, with ``scan_en`` high. The ``shift`` constraints time the two
@@ -176,14 +195,17 @@ treats them as asynchronous inputs. Inside, the macro's constraints bound
 the path from each of them to its synchronizers to one ``clk`` period
 (705 ps) without clock latency, and cut its hold check.
 
-The views of the top miss the specification's 3% on APB arcs (see What was
-checked). The bus ports' arcs agree within 0.22% (checks-4).
+All 15,592 arcs of the top's views and all 2,032 of the tile's agree with
+the extracted level within the specification's 3% at SS, TT and FF. The
+worst is 0.65%, the early arc from ``apb_sel`` to ``apb_slverr`` at FF, and
+no bus port arc is off by more than 0.21%.
 
 The SDC files are the macro's own sign-off constraints, in ps and fF. The
-flow SDC sources the sign-off installation's helper (``/opt/signoff/sdc.tcl``)
-for the mean clock arrival that the port budgets count from, so the files
-only run where that helper is installed and on the macro's own netlist. The
-chip times the macro through its Liberty views.
+flow SDC of each level sources the SDC procedures of the sign-off
+installation (``/opt/signoff/sdc.tcl``) for the mean clock arrival that the
+port budgets count from. The files therefore do not run without that
+installation, and they only make sense on the macro's own netlist. The chip
+times the macro through its Liberty views.
 
 Power
 =====
@@ -194,26 +216,28 @@ finds them equal to the DEF's:
 =======  =========================================================  ========================
 Layer    Shapes                                                     Pins
 =======  =========================================================  ========================
-M9       1.6 um straps over the full height at a pitch of 10.8 um   27 VDD (x = 7.4 um
-                                                                    + 10.8 k), 28 VSS
-                                                                    (x = 2.0 um + 10.8 k)
-M8       ends of the 0.6 um straps at the west and east edges,      376 VDD, 378 VSS
-         2.4 um apart a rail
+M9       1.6 um straps over the full height at 5.4 um a rail,       55 VDD (left edge at
+         1.1 um apart                                               x = 3.9 um + 5.4 k),
+                                                                    55 VSS (x = 1.2 um
+                                                                    + 5.4 k)
+M8       ends of the 0.6 um straps at the west and east edges,      274 VDD, 274 VSS
+         3.3 um apart a rail, 1.05 um between straps
 M1, M2   ends of the rails at the west and east edges               78 each
 =======  =========================================================  ========================
 
-The chip grid lands on the 55 M9 straps, with vias along each of them. The
+The chip grid lands on the 110 M9 straps, with vias along each of them. The
 macro's IR figures hold every M9 strap at its supply, so the chip's drop to
 the straps comes on top of them. The M8 straps of abutted copies meet at
 the shared edge and join the copies' grids. The copy pitch of 299.376 um is
-not a multiple of 10.8 um, and the M9 straps move by 7.776 um from one copy
+not a multiple of 5.4 um, and the M9 straps move by 2.376 um from one copy
 to the next against a uniform chip pitch, so the chip's connections must
 follow each copy's straps.
 
-One copy draws 325.5 mW on the testbench's workload at TT in ``func``
-(top-signoff-8). That counts each tile with the 23.3 mW of its own run
-(tile-signoff-3) and the SRAMs with the 1.5 mW and 0.8 mW that the
-specification assumes, so it is an estimate. 32 copies take about 10.4 W.
+One copy draws 324.9 mW on the testbench's workload at TT in ``func``.
+That counts each tile at the 23.3 mW of its own sign-off run, and the SRAMs
+only with their typical views and the 1.5 mW and 0.8 mW that the
+specification assumes for them, so it is an estimate. 32 copies take about
+10.4 W.
 
 The specification's static IR drop limit of 3% a rail is shared as 1%
 inside the tile and 2% at the top, since the drops add:
@@ -221,14 +245,14 @@ inside the tile and 2% at the top, since the drops add:
 =========  ===========================  ======================================
 Level      Limit                        Measured
 =========  ===========================  ======================================
-tile       1%                           0.62% (4.3 mV), tile-signoff-3
-top        2%                           1.15% on VDD (8.02 mV) and 1.11% on
-                                        VSS (7.78 mV), on the tiles,
-                                        top-signoff-8
+tile       1%                           0.59% on VDD (4.12 mV) and 0.62% on
+                                        VSS (4.30 mV)
+top        2%                           1.34% on VDD (9.38 mV) and 1.32% on
+                                        VSS (9.21 mV), on the tiles
 =========  ===========================  ======================================
 
-Together that is 1.77% of VDD at most. Both rest on the SRAM power that the
-specification assumes, so they are estimates.
+Together that is 1.93% of VDD at most on either rail. Both rest on the SRAM
+power that the specification assumes, so they are estimates.
 
 Reset order
 ===========
@@ -280,11 +304,13 @@ Scan
 The macro has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain
 ``i`` enters tile ``i / 2`` at its ``scan_in`` pin, passes two of the tile's
 four chains and ends in its own top segment, whose last flop stands next to
-the ``scan_out`` pin. With 7,386 scan flops in each tile and 12,239 at the
-top (checks-3), a chain holds about 4,460 flops: two tile chains of about
-1,847 and a top segment of about 765. The hand-off's scan trace
-(``reports/scan_chains.txt``) gives each chain's exact length and its
-polarity, since every ASAP7 scan flop passes its bit on inverted.
+the ``scan_out`` pin. With 7,386 scan flops in each tile and 12,240 at the
+top, a chain holds 4,457 to 4,460 flops: two tile chains of 1,846 to 1,848
+and a top segment of about 765. Every ASAP7 scan flop passes its bit on
+inverted, so a chain's polarity follows its length. Chains 7 and 14 have an
+even count and do not invert, and the other 14 invert. Chain 7 also holds
+the two lockup latches. The hand-off's scan trace
+(``reports/scan_chains.txt``) gives each chain's exact length and polarity.
 
 ``scan_en`` selects the scan inputs of every flop and the test enable of
 every clock gate. The 416 ``pclk`` flops form a segment at the head of chain
@@ -293,58 +319,62 @@ every clock gate. The 416 ``pclk`` flops form a segment at the head of chain
 while its own clock is low, so the next flop takes the bit half a cycle
 after it left.
 
-A shift through all 16 chains and the tile's four chains was simulated on
-the final netlists of the layout before the hold trim of top-signoff-8
-(checks-3). It was not repeated on the trimmed layout, which changed only
-buffers on the bus inputs.
+The top's segments are ordered along the clock tree (run hold-1), which
+leaves 438 hold buffers on scan inputs at the top against 13,273 in
+top-signoff-8. A shift of 256 random bits through all 16 chains and the
+tile's four chains was simulated on the final netlists of release-1, and
+every chain gave the bits back with its traced length and polarity.
 
 What was checked and what was not
 =================================
 
-Both levels give SIGNOFF PASS: the tile in tile-signoff-3 and the top, with
-the eight tiles and sixteen SRAMs, in top-signoff-8. The macro is not signed
-off, because two of the project's own checks miss and stand in
-``signoff/pending``:
+The macro is signed off by release-1. ``make signoff`` rebuilt both levels
+from a clean checkout of commit b78d5fc and gave SIGNOFF PASS for the tile
+(27 checks passed) and for the top with the eight tiles and sixteen SRAMs
+(29 passed). The project's own checks passed as well, and
+``signoff/pending`` is empty. The release runs of sign-off on the same
+layouts gave SIGNOFF PASS with 28 checks passed at the tile and 30 at the
+top.
 
-==================  =====================================================================
-Open item           Figure and cause
-==================  =====================================================================
-``flat-timing``     setup at SS in ``func`` -3.8 ps (TNS -9.1 ps) with both levels flat,
-                    from ``rel_in_valid`` to ``u_capture.rel_a_data[239]``, where
-                    sign-off on the tiles' views reads +17.0 ps (checks-4). Flat, the
-                    mean clock arrival that the port budgets count from takes in the
-                    tiles' registers and moves about 21 ps later.
-``liberty-check``   the top's views miss the specification's 3% on 915 of 15,592 arcs
-                    at SS, 935 at TT and 934 at FF (checks-4), all on APB ports. The
-                    worst is the combinational early arc from ``apb_write`` to
-                    ``apb_rdata[1]`` (245.6 ps in the view against 285.8 ps timed).
-                    The cause has not been found.
-==================  =====================================================================
+==================================  ==================================================
+Check                               Result in release-1
+==================================  ==================================================
+setup and hold, tile                +27.1 ps at SS, +8.8 ps at FF
+setup and hold, top                 +19.1 ps at SS (an SRAM path, so an estimate),
+                                    +11.9 ps at FF
+flat timing, ``func``               setup +11.8 ps at SS and +169.3 ps at FF, hold
+                                    +25.6 ps at SS and +8.8 ps at FF
+flat timing, ``shift``              setup +1,048.7 ps at SS and +1,533.9 ps at FF,
+                                    hold +33.4 ps at SS and +11.9 ps at FF
+flat clock tree                     insertion 592.9 ps, skew 110.4 ps at SS
+Liberty views against the layout    every arc within 3% at SS, TT and FF, both levels
+pin check                           1,283 of 1,283 west pins matched, DEF and LEF
+four-state reset check              passes on the RTL and the synthesized netlists,
+                                    in both reset orders
+scan shift                          all 16 top chains and 4 tile chains
+SLVT share                          0% of 42,108 tile cells, 57,592 top cells and
+                                    394,456 in the whole macro
+==================================  ==================================================
 
 The following was not checked, or only in part:
 
-* Sign-off's DRC ran the deck on 276 of the top's 1,380 windows, which it
-  draws (top-signoff-8). A second draw passed on the layout before the hold
-  trim (drc-seed-1), so between 276 and 552 windows have been run. At the
-  tile the deck ran on 36 of 110 windows (tile-signoff-3). Markers of 15
-  rules that stock blocks break too (199,487 at the top) were counted and
-  not judged. Among them, M8.S.8 fires on the 0.6 um M8 straps (1,948
-  markers in the windows of top-signoff-5).
+* Sign-off's DRC ran the deck on 276 of the top's 1,380 windows and 36 of
+  the tile's 110, which it draws. Markers of the rules that stock blocks
+  break too (174,673 in 13 rules at the top) were counted and not judged.
+  M8.S.8 gave no marker in the top's windows, where top-signoff-8 had 2,404
+  with the earlier M8 pitch.
 * ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
-  cells' pins and extracted no device, and it took the tiles and SRAMs as
-  their pins. The kit has no antenna rules, and the LEFs carry no antenna
-  figures.
+  cells' pins and extracted no device, and at the top it took the tiles and
+  SRAMs as their pins. The kit has no antenna rules, and the LEFs carry no
+  antenna figures.
 * The SRAMs have typical timing views only. Every figure on a path through
   an SRAM is an estimate, with 10% derates each way, and so are the power
   and IR figures, which take the SRAM power that the specification assumes.
+  The top's worst setup path at SS ends on a collector SRAM
+  (``g_tile[2].u_colport.queue_head[1]`` to ``wd_in[19]``).
 * The SRAMs have no layout in the macro's GDS, so DRC and LVS did not see
-  them.
-* The tile's TT and FF views were last compared with the extracted tile in
-  run liberty-1, with an earlier version of the check. Its SS view passed
-  again in checks-4.
-* The four-state reset check and the scan shift last ran before the hold
-  trim (checks-3).
-* Margins are small: the flat skew of 115.1 ps at SS leaves 4.9 ps below the
-  specification's 120 ps, and hold at the top 7.7 ps at FF.
-* The timing between abutted copies above is read from the views by hand and
-  was not run through a timer with two copies.
+  them. The chip must merge the memories.
+* The timing between abutted copies above is read from the views and was
+  not run through a timer with two copies.
+* Margins are small: the flat skew of 110.4 ps at SS leaves 9.6 ps below the
+  specification's 120 ps, and hold at FF has 8.8 ps in the tile and flat.
