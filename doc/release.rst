@@ -2,27 +2,29 @@
 Nereid-SOVA release 1.0
 =====================================
 
-**The macro is not signed off.** ``signoff/pending`` holds two rows,
-``flat-timing`` and ``liberty-check``, and the macro is signed off only when
-one ``make signoff`` run gives SIGNOFF PASS at both levels and the project's
-own checks pass with no row left. The release run has not been made yet.
-The figures below come from the runs named beside them (tile-signoff-3,
-top-signoff-8 and checks-4, see ``runs/``) and will be replaced by those of
-the release run.
-
 Release 1.0 is the soft-output Viterbi detector for one quarter of a 200G
 PAM4 lane, hardened on ASAP7 at 1.418 GHz (SS, 0.63 V, 100 C) as an
 arrayable macro, ``nereid_sova``. It holds eight hardened tiles
 (``sova_tile``), eight 64x256 window SRAMs, eight 128x64 collector SRAMs and
-the top logic in an outline of 299.376 x 455.760 um. The RTL is that of the
-freeze at commit 5e562c3.
+the top logic in an outline of 299.376 x 455.760 um.
+
+**The macro is signed off** by the release run, release-1. From a clean
+checkout of commit b78d5fc with an empty build folder, ``make signoff``
+rebuilt both levels to GDS in 110 min 18 s and exited 0. Sign-off gave
+SIGNOFF PASS at both levels, the project's own checks passed, and
+``signoff/pending`` is empty. Every figure on this page comes from
+release-1 unless another run is named (see ``runs/``).
+
+The RTL is that of the freeze at commit 5e562c3 with one change, the
+capture change described below.
 
 Contents
 ========
 
-The release is the repository at the release commit and the hand-off folder
-that ``make handoff`` writes at the end of the release run. The integration
-notes (Nereid-SOVA integration notes) describe how the views are used.
+The release is the repository and the hand-off folder
+(``build/handoff/``) that ``make signoff`` wrote in release-1. Every input
+of the layouts is as at commit b78d5fc. The integration notes (Nereid-SOVA
+integration notes) describe how the views are used.
 
 ================  ================================================================
 Level             Views
@@ -36,28 +38,83 @@ Level             Views
                   Liberty comparisons
 ================  ================================================================
 
-The manifest (``MANIFEST.csv``) gives every file's level, corner or mode,
-sign-off run, commit and sha256. The SRAMs' LEF and typical Liberty come
-from the kit and are listed there by sha256 only. The kit gives no layout
-for them.
+The manifest (``MANIFEST.csv``) lists 43 files and four kit views, with
+every file's level, corner or mode, sign-off run, commit and sha256. The
+SRAMs' LEF and typical Liberty come from the kit and are listed there by
+sha256 only. The kit gives no layout for them. The manifest marks the
+working tree as changed from b78d5fc, because ``make signoff`` rewrites the
+four layout pictures in ``doc/images/`` and ``runs/signoff.csv`` as it
+runs. No other file differed.
+
+Changes since top-signoff-8
+===========================
+
+The last sign-off before this release was top-signoff-8, on the tile of
+tile-signoff-3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason and run
+   * - The capture block zeroes invalid reliability words behind stage A,
+       with a registered copy of ``rel_in_valid``. This is the only RTL
+       change since the freeze.
+     - Flat timing missed setup at SS by 3.8 ps from ``rel_in_valid`` to
+       stage A (checks-4). Flat setup at SS is now +11.8 ps.
+   * - The top's M8 straps are at 3.3 um a rail (1.05 um apart), and its M9
+       straps at 5.4 um.
+     - M8.S.8 fired on the 2.4 um pitch (2,404 markers in the windows of
+       top-signoff-8) and gives none now (top-signoff-9, release-1).
+   * - The top's scan segments are ordered along the clock tree before the
+       tree-stage repair.
+     - Scan hops between unrelated clock gates took most of the top's hold
+       buffers (hold-1).
+   * - The views are written with the view sessions' own timing setting.
+     - The top's APB arcs missed 3% (checks-4) and now pass (liberty-4).
+   * - GDS is streamed without write dates.
+     - The same layout now gives the same bytes.
+   * - The tile's and the top's outlines are fixed numbers in the floorplan
+       settings.
+     - Sign-off holds each level's die area to the outline of the RTL
+       freeze.
+
+The tile's layout did not change. Its DEF has the same sha256 as in
+tile-signoff-3, and its GDS differs from that run's only in the write dates
+that the stream then carried. The CI build of b78d5fc (ci-8) and release-1
+wrote byte-identical GDS at both levels.
+
+The top's hold buffers fell from 20,776, with 566 pads on the reliability
+bus (1,802 um2 in all), in top-signoff-8 to 8,992 with no pads (752 um2) in
+release-1. Of these, 438 end on scan inputs, against 13,273 before. The
+figures of top-signoff-8 come from hold-1, and those of release-1 from
+``make nereid_sova-hold-report`` on its routed top.
 
 Verdicts
 ========
 
-==================  ================  ===================================================
-Check               Run               Verdict
-==================  ================  ===================================================
-sign-off, tile      tile-signoff-3    SIGNOFF PASS, 26 checks passed
-sign-off, top       top-signoff-8     SIGNOFF PASS, 29 checks passed, with the tiles of
-                                      tile-signoff-3
-``vt-share``        checks-4          PASS
-``pincheck``        checks-4          PASS
-``clock-flat``      checks-4          PASS
-``flat-timing``     checks-4          FAIL at SS in ``func``
-``liberty-check``   checks-4          FAIL for the top, on APB ports
-``xcheck``          checks-3          PASS, on the layout before the hold trim
-``scan-shift``      checks-3          PASS, on the layout before the hold trim
-==================  ================  ===================================================
+==================  ===================================================
+Check               Verdict in release-1
+==================  ===================================================
+sign-off, tile      SIGNOFF PASS, 27 checks passed
+sign-off, top       SIGNOFF PASS, 29 checks passed, with the tiles of
+                    this run
+release run, tile   SIGNOFF PASS, 28 checks passed
+release run, top    SIGNOFF PASS, 30 checks passed
+``vt-share``        PASS
+``pincheck``        PASS
+``clock-flat``      PASS
+``flat-timing``     PASS in ``func`` and ``shift``
+``liberty-check``   PASS at both levels
+``xcheck``          PASS, both reset orders, RTL and synthesized netlists
+``scan-shift``      PASS, 16 top chains and 4 tile chains
+hand-off            PASS, LEF and GDS checks at both levels
+==================  ===================================================
+
+The release runs (``signoff run --release``) read the same inputs as the
+sign-off runs of ``make signoff`` and apply sign-off's release bars, under
+which nothing may be open. They also compare every figure with the one
+recorded in ``runs/signoff.csv``.
 
 Figures
 =======
@@ -65,69 +122,56 @@ Figures
 Setup is at SS and hold at FF, with extracted parasitics, the
 specification's uncertainty and 5% OCV.
 
-========================================  ==========================  =====================================  ===============
-Target                                    Specification               Measured                               Run
-========================================  ==========================  =====================================  ===============
-Core clock, tile                          setup and hold at least 0   setup +27.1 ps, hold +8.8 ps           tile-signoff-3
-Core clock, top                           setup and hold at least 0   setup +12.1 ps, hold +7.7 ps           top-signoff-8
-Core clock, both levels flat              setup and hold at least 0   setup -3.8 ps at SS in ``func``        checks-4
-Insertion delay                           at most 650 ps              626.2 ps at SS                         checks-4
-Skew                                      at most 120 ps              115.1 ps at SS                         checks-4
-Port registers from the mean arrival      35 ps                       tile 6.2 ps, top 23.0 ps               tile-signoff-3,
-                                                                                                             top-signoff-8
-SLVT share                                at most 25%                 0% of 407,770 cells                    checks-4
-Static IR drop                            1% tile, 2% top             tile 0.62%, top 1.15% (estimates)      tile-signoff-3,
-                                                                                                             top-signoff-8
-Liberty against the extracted level       within 3% at every port     tile passes, top misses on 915 of      checks-4,
-                                                                      15,592 arcs at SS                      liberty-1
-West and east bus pins                    same offset and layer       1,283 of 1,283 matched                 checks-4
-Throughput at COPIES = 4                  at least 20 symbols/cycle   20.0                                   top-signoff-8
-Latency                                   at most 100 cycles          96 in every case                       top-signoff-8
-Power, workload at TT                                                 325.5 mW a copy (estimate)             top-signoff-8
-Cells, routed                                                         tile 42,108, top 70,906                tile-signoff-3,
-                                                                                                             top-signoff-8
-========================================  ==========================  =====================================  ===============
+========================================  ==========================  ============================================
+Target                                    Specification               Measured
+========================================  ==========================  ============================================
+Core clock, tile                          setup and hold at least 0   setup +27.1 ps, hold +8.8 ps
+Core clock, top                           setup and hold at least 0   setup +19.1 ps (estimate, an SRAM path),
+                                                                      hold +11.9 ps
+Core clock, both levels flat              setup and hold at least 0   setup +11.8 ps, hold +8.8 ps in ``func``,
+                                                                      +1,048.7 ps and +11.9 ps in ``shift``
+Insertion delay, flat                     at most 650 ps              592.9 ps at SS
+Skew, flat                                at most 120 ps              110.4 ps at SS
+Port registers from the mean arrival      35 ps                       tile 6.2 ps, top 16.9 ps (both at FF)
+SLVT share                                at most 25%                 0% of 394,456 cells
+Utilization, tile                         68%                         68.5%
+Static IR drop                            1% tile, 2% top             tile 0.62%, top 1.34% (estimates)
+Liberty against the extracted level       within 3% at every port     all 2,032 tile arcs and 15,592 top arcs at
+                                                                      SS, TT and FF, worst 0.65%
+West and east bus pins                    same offset and layer       1,283 of 1,283 matched
+Throughput at COPIES = 4                  at least 20 symbols/cycle   20.0
+Latency                                   at most 100 cycles          96 in every case
+Power, workload at TT                                                 324.9 mW a copy (estimate)
+Cells, synthesized                                                    tile 37,346, top 33,259
+Cells, routed                                                         tile 42,108, top 57,592
+========================================  ==========================  ============================================
 
-The IR drop and power rest on the SRAM power that the specification
-assumes, and every figure on a path through an SRAM rests on the kit's
-typical-only SRAM model, so those are estimates. The tile's Liberty views
-passed at SS, TT and FF in run liberty-1, with an earlier version of the
-check, and at SS again in checks-4.
+The top's cell area is 8,921 um2. The IR drop and power rest on the SRAM
+power that the specification assumes, and every figure on a path through
+an SRAM rests on the kit's typical-only SRAM model, so those are estimates.
+The top's worst setup path at SS runs from
+``g_tile[2].u_colport.queue_head[1]`` to the collector SRAM's ``wd_in[19]``.
 
-Open items
-==========
+Limits of this release
+======================
 
-Flat timing misses at SS. With both levels flat, setup in ``func`` misses
-by 3.8 ps (TNS -9.1 ps) from ``rel_in_valid`` to
-``u_capture.rel_a_data[239]`` (checks-4). Sign-off on the tiles' views reads
-the same path at +17.0 ps. The port budgets count from the mean clock
-arrival over the registers, and flat that mean takes in the eight tiles'
-registers, which moves it about 21 ps later. The valid's paths also carry
-the hold buffers that the repair put behind the reliability gates. Moving
-those buffers in front of the gates was written but not run to the end.
+* Sign-off's DRC ran the deck on 276 of the top's 1,380 windows and 36 of
+  the tile's 110, which it draws. The rest of the layout was not checked
+  by the deck.
+* The SRAMs have typical timing views only and no layout. The chip must
+  merge the memories' layout, and DRC and LVS took them as their LEF pins.
+* ASAP7 has no LVS deck beyond sign-off's own tracing of the metal to the
+  cells' pins, which extracts no device.
+* The top's GDS holds the shapes of 179 of the tile's standard cells twice,
+  because the tile's stream and the kit's both define those cells. The
+  shapes are identical, and the hand-off GDS check reports them.
+* The hand-off SDC files source the SDC procedures of the sign-off
+  installation (``/opt/signoff/sdc.tcl``), so they do not run without it.
+* CI took 46 minutes in ci-8, on a loaded machine, against its aim of 30.
+  Its time on an idle machine has not been measured.
+* Margins are small. The flat skew leaves 9.6 ps below 120 ps at SS, and
+  hold at FF has 8.8 ps in the tile and with both levels flat.
 
-The top's Liberty views miss the specification's 3% on APB ports. 915 of
-15,592 arcs miss at SS, 935 at TT and 934 at FF (checks-4). The worst are
-the combinational early arcs from ``apb_write`` to ``apb_rdata`` (245.6 ps
-in the view against 285.8 ps timed, 14%), input hold and setup on
-``apb_wdata`` (up to 16% and 10% of the clock path) and output early on
-``apb_rdata`` (up to 5%). The bus ports agree within 0.22% and both clocks'
-insertion within 0.03%. The cause has not been found.
-
-The following limits stay with this release:
-
-* Sign-off's DRC ran the deck on 276 of the top's 1,380 windows
-  (top-signoff-8), and a second draw on the layout before the hold trim
-  passed too (drc-seed-1). Between 276 and 552 windows have been run.
-  M8.S.8 fires on the 0.6 um M8 straps (1,948 markers in the windows of
-  top-signoff-5). Sign-off does not judge that rule, which stock blocks break
-  too, and a wider strap pitch that clears it missed setup (trial-m8-1).
-* ASAP7 has no LVS deck, so sign-off traced the metal to the cells' pins and
-  extracted no device. The SRAMs have no layout, so DRC and LVS took them as
-  their LEF pins.
-* Margins are small. The flat skew leaves 4.9 ps below 120 ps at SS, and
-  hold at the top has 7.7 ps at FF.
-* The top holds 20,776 hold buffers, 29% of its own cells (top-signoff-8).
-* The four-state reset check and the scan shift were not repeated after
-  the hold trim of top-signoff-8, which changed only buffers on the bus
-  inputs.
+The commits after b78d5fc change only documents, run records, the CI
+recipe and the hold report script. None of them is an input of the
+layouts.
