@@ -42,9 +42,9 @@ The manifest (``MANIFEST.csv``) lists 43 files and four kit views, with
 every file's level, corner or mode, sign-off run, commit and sha256. The
 SRAMs' LEF and typical Liberty come from the kit and are listed there by
 sha256 only. The kit gives no layout for them. The manifest marks the
-working tree as changed from b78d5fc, because ``make signoff`` rewrites the
-four layout pictures in ``doc/images/`` and ``runs/signoff.csv`` as it
-runs. No other file differed.
+working tree as changed from b78d5fc, because the two sign-off runs of
+``make signoff`` write their figures into ``runs/signoff.csv``
+(``--record``). No other file differed when the manifest was written.
 
 Changes since top-signoff-8
 ===========================

@@ -57,7 +57,9 @@ What changed since the last signed-off top
 * The outlines are fixed numbers in the flow settings, and the GDS is
   written without timestamps. CI's build of the same commit gave
   byte-identical GDS of both levels (tile sha256 b33cc3ed..., top
-  b1e21eea...), and the tile's GDS is the one of tile-signoff-3.
+  b1e21eea...). The tile's DEF is the one of tile-signoff-3, and its GDS
+  differs from that run's only in the date records that the old writer
+  stamped.
 
 ========================================  ==========================  ==========================
 Figure                                    before (top-signoff-8,      release-1
