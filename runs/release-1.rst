@@ -100,7 +100,7 @@ What was not run or stays limited
   from the tile's stream and once from the kit's, with identical shapes
   (found by the hand-off's GDS check). The SRAMs have no layout in the kit
   and stand in the GDS as empty references.
-* The hand-off SDC files source sign-off's SDC helper, so they need it to
-  be read.
+* The hand-off SDC files source sign-off's SDC procedures (``sdc.tcl``),
+  so they need them to be read.
 * The top's worst setup path (+19.1 ps) ends on a collector SRAM's data
   input, so it rests on the typical-only SRAM view.
