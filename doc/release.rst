@@ -167,8 +167,8 @@ Limits of this release
   shapes are identical, and the hand-off GDS check reports them.
 * The hand-off SDC files source the SDC procedures of the sign-off
   installation (``/opt/signoff/sdc.tcl``), so they do not run without it.
-* CI took 46 minutes in ci-8, on a loaded machine, against its aim of 30.
-  Its time on an idle machine has not been measured.
+* CI took 31 minutes on an idle machine (ci-9), against its aim of 30,
+  and 46 minutes in ci-8 on a loaded one.
 * Margins are small. The flat skew leaves 9.6 ps below 120 ps at SS, and
   hold at FF has 8.8 ps in the tile and with both levels flat.
 

@@ -541,3 +541,14 @@ that the commit then took in.
      - 0
      - 8,921
      - 57,592
+   * - ci-9
+     - 662f54e
+     - both
+     - CI exit 0, 31 min on an idle machine
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
