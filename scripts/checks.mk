@@ -17,9 +17,9 @@ OPENROAD_OPEN_EXE ?= $(shell command -v openroad)
 PYTHON ?= python3
 
 .PHONY: checks checks-test
-checks: liberty-check flat-timing clock-flat vt-share pincheck xcheck scan-shift
+checks: liberty-check flat-timing clock-flat vt-share pincheck xcheck scan-shift copy-timing
 checks-test: flat-timing-test clock-flat-test vt-share-test pincheck-test xcheck-test scan-shift-test \
-  liberty-check-test
+  liberty-check-test copy-timing-test
 
 # A stock-flow session of a level, for its platform's variables
 check_session = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -323,3 +323,48 @@ liberty-check-test: $(call liberty_view,sova_tile,slow) scripts/plant.py
 	grep '^FAIL liberty sova_tile slow' $(CHECKS)/liberty-test/slow.log
 	grep -F 'miss output late $(LIBERTY_PLANT_PIN) ' $(CHECKS)/liberty-test/slow.log
 	@echo "Liberty check failed on the scaled arc, as it must"
+
+# Timing between abutted copies
+# Two copies of the top's views, every east bus output on its partner's west
+# input, one session a corner, whatever CHECKS_FROM says. COPY_ARRIVAL is
+# the difference between the two copies' clock arrivals that must be met
+# each way.
+COPY_CORNERS = slow typical fast
+COPY_ARRIVAL ?= 50
+COPY_CONNECTIONS ?= 1283
+COPY_PLANT_PIN ?= smp_out_data[357]
+COPY_PAIR = $(CHECKS)/copy/nereid_sova_pair.v
+
+$(COPY_PAIR): $(call liberty_view,nereid_sova,slow) scripts/copy_pair.py scripts/pin_check.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/copy_pair.py $< $@
+
+copy_session = $(call check_session,nereid_sova,$(STA_EXE)) RUN_SCRIPT=$(CURDIR)/scripts/copy_timing.tcl \
+  RUN_LOG_NAME_STEM=copy_$(basename $(notdir $(4))) COPY_CORNER=$(1) COPY_VIEW=$(abspath $(2)) \
+  COPY_PAIR=$(abspath $(3)) COPY_SDC=$(abspath $(nereid_sova_SDC)) COPY_ARRIVAL=$(COPY_ARRIVAL) \
+  COPY_CONNECTIONS=$(COPY_CONNECTIONS) COPY_REPORT=$(abspath $(4))
+
+$(CHECKS)/copy/%.log: $(COPY_PAIR) $(foreach corner,$(COPY_CORNERS),$(call liberty_view,nereid_sova,$(corner))) \
+  $(nereid_sova_SDC) FORCE
+	@$(call session_run,$(call copy_session,$*,$(call liberty_view,nereid_sova,$*),$(COPY_PAIR),$(CHECKS)/copy/$*.rpt),$@)
+
+.PHONY: copy-timing copy-timing-test
+copy-timing: $(foreach corner,$(COPY_CORNERS),$(CHECKS)/copy/$(corner).log)
+	@$(call session_verdicts,$^)
+
+# The check must fail on a copy of the slow view whose clock-to-output arcs
+# of one bus pin are 400 ps slower, and on a pair with one input left open
+copy-timing-test: $(COPY_PAIR) $(call liberty_view,nereid_sova,slow) scripts/plant.py
+	@mkdir -p $(CHECKS)/copy-test
+	$(PYTHON) scripts/plant.py liberty-delay --pin '$(COPY_PLANT_PIN)' $(call liberty_view,nereid_sova,slow) \
+	  $(CHECKS)/copy-test/nereid_sova_slow.lib
+	! $(call copy_session,slow,$(CHECKS)/copy-test/nereid_sova_slow.lib,$(COPY_PAIR),$(CHECKS)/copy-test/slow.rpt) \
+	  > $(CHECKS)/copy-test/slow.log 2>&1
+	grep -F 'FAIL copy setup slow, same edge: ' $(CHECKS)/copy-test/slow.log | grep -F 'copy_west/$(COPY_PLANT_PIN) to '
+	$(PYTHON) scripts/plant.py pair-open $(COPY_PAIR) $(CHECKS)/copy-test/open_pair.v
+	! $(call copy_session,slow,$(call liberty_view,nereid_sova,slow),$(CHECKS)/copy-test/open_pair.v,$(CHECKS)/copy-test/open.rpt) \
+	  > $(CHECKS)/copy-test/open.log 2>&1
+	grep '^FAIL copy connections slow: 1282 ' $(CHECKS)/copy-test/open.log
+	grep '^FAIL copy setup slow, same edge: 1282 of 1283 ' $(CHECKS)/copy-test/open.log
+	grep '^FAIL copy hold slow, same edge: 1282 of 1283 ' $(CHECKS)/copy-test/open.log
+	@echo "copy-to-copy timing failed on the slow pin and the open input, as it must"

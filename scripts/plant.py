@@ -69,6 +69,13 @@ def chain_break(args):
     print(f"plant: SI of {flop.group(1).strip()} tied low")
 
 
+def pair_open(args):
+    """The smp_in_valid pin of the east copy of a copy pair left unconnected."""
+    text = replace_once(read(args.input), r"(\bcopy_east\s+\((?:(?!\);).)*?\.smp_in_valid\()[^()]*(\))",
+                        r"\1\2", "smp_in_valid of copy_east", re.DOTALL)
+    open(args.output, "w").write(text)
+
+
 def reset_removed(args):
     """rel_out_valid left out of the core reset of the bus stage."""
     text = replace_once(read(args.input), r"\n\s*rel_out_valid <= 1'b0;", "", "the reset of rel_out_valid")
@@ -87,16 +94,16 @@ def group_end(text, start):
     sys.exit("plant: a group of the view is not closed")
 
 
-def scale_table(values, factor):
+def rewrite_table(values, change):
     return re.sub(r'"([^"]*)"',
-                  lambda row: '"' + ",".join(f"{float(number) * factor:.6g}" for number in row.group(1).split(",")) + '"',
+                  lambda row: '"' + ",".join(f"{change(float(number)):.6g}" for number in row.group(1).split(",")) + '"',
                   values)
 
 
-def liberty_scale(args):
-    """The clock-to-output delay tables of one output pin of a Liberty view made 5% faster."""
+def rewrite_clock_arcs(args, change):
+    """A copy of the view whose clock-to-output delay tables of one pin went through change; returns their number."""
     if not args.pin:
-        sys.exit("plant: liberty-scale needs --pin")
+        sys.exit(f"plant: {args.fault} needs --pin")
     text = read(args.input)
     pin = re.search(rf'\bpin\s*\(\s*"?{re.escape(args.pin)}"?\s*\)\s*\{{', text)
     if not pin:
@@ -104,7 +111,7 @@ def liberty_scale(args):
     end = group_end(text, pin.end() - 1)
     body = text[pin.end():end]
 
-    scaled = 0
+    changed = 0
     pieces = []
     at = 0
     for timing in re.finditer(r"\btiming\s*\(\s*\)\s*\{", body):
@@ -112,28 +119,41 @@ def liberty_scale(args):
         group = body[timing.start():timing_end]
         if re.search(r"\btiming_type\s*:\s*(rising|falling)_edge\s*;", group):
             group, count = re.subn(r"(\bcell_(?:rise|fall)\s*\([^()]*\)\s*\{\s*values\s*\()([^()]*)(\))",
-                                   lambda table: table.group(1) + scale_table(table.group(2), 0.95) + table.group(3),
+                                   lambda table: table.group(1) + rewrite_table(table.group(2), change) + table.group(3),
                                    group)
-            scaled += count
+            changed += count
         pieces.append(body[at:timing.start()] + group)
         at = timing_end
     pieces.append(body[at:])
-    if scaled == 0:
+    if changed == 0:
         sys.exit(f"plant: {args.pin} has no clock-to-output table")
     open(args.output, "w").write(text[:pin.end()] + "".join(pieces) + text[end:])
-    print(f"plant: {scaled} clock-to-output tables of {args.pin} scaled by 0.95")
+    return changed
+
+
+def liberty_scale(args):
+    """The clock-to-output delay tables of one output pin of a Liberty view made 5% faster."""
+    changed = rewrite_clock_arcs(args, lambda delay: delay * 0.95)
+    print(f"plant: {changed} clock-to-output tables of {args.pin} scaled by 0.95")
+
+
+def liberty_delay(args):
+    """The clock-to-output delay tables of one output pin of a Liberty view made 400 ps slower, early and late."""
+    changed = rewrite_clock_arcs(args, lambda delay: delay + 400)
+    print(f"plant: 400 ps added to {changed} clock-to-output tables of {args.pin}")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("fault", choices=["clock-chain", "slvt", "pin-shift", "chain-break", "reset-removed",
-                                          "liberty-scale"])
+                                          "liberty-scale", "liberty-delay", "pair-open"])
     parser.add_argument("input")
     parser.add_argument("output")
-    parser.add_argument("--pin", help="output pin whose arcs liberty-scale changes")
+    parser.add_argument("--pin", help="output pin whose arcs liberty-scale or liberty-delay changes")
     args = parser.parse_args()
     {"clock-chain": clock_chain, "slvt": slvt, "pin-shift": pin_shift, "chain-break": chain_break,
-     "reset-removed": reset_removed, "liberty-scale": liberty_scale}[args.fault](args)
+     "reset-removed": reset_removed, "liberty-scale": liberty_scale, "liberty-delay": liberty_delay,
+     "pair-open": pair_open}[args.fault](args)
 
 
 if __name__ == "__main__":
