@@ -328,9 +328,10 @@ liberty-check-test: $(call liberty_view,sova_tile,slow) scripts/plant.py
 # Two copies of the top's views, every east bus output on its partner's west
 # input, one session a corner, whatever CHECKS_FROM says. COPY_ARRIVAL is
 # the difference between the two copies' clock arrivals that must be met
-# each way.
+# each way. The integration notes ask the chip for 15 ps between neighbours,
+# since release 1.0 leaves 21.3 ps of setup at SS with the clocks equal.
 COPY_CORNERS = slow typical fast
-COPY_ARRIVAL ?= 50
+COPY_ARRIVAL ?= 15
 COPY_CONNECTIONS ?= 1283
 COPY_PLANT_PIN ?= smp_out_data[357]
 COPY_PAIR = $(CHECKS)/copy/nereid_sova_pair.v
