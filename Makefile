@@ -333,14 +333,13 @@ release:
 # Hand-off views of the macro
 # The routed macro and the tile it instantiates, with the parasitics of
 # their sign-off runs, the constraints by mode, and the reports that show
-# what the views were checked against. The SDC of each mode sources the
-# flow SDC, which goes along. Copies keep their dates, by which the
+# what the views were checked against. Copies keep their dates, by which the
 # manifest finds views older than their layout. Every step runs, and the
 # target fails if any failed.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_LEVELS = sova_tile nereid_sova
 HANDOFF_CORNERS = SS TT FF
-HANDOFF_MODES = flow func shift
+HANDOFF_MODES = func shift
 HANDOFF_SRAMS = fakeram7_64x256 fakeram7_128x64
 HANDOFF_KIT = $(FLOW_HOME)/platforms/asap7
 HANDOFF_KIT_FILES = $(foreach sram,$(HANDOFF_SRAMS),lef/$(sram).lef lib/NLDM/$(sram).lib)
@@ -359,7 +358,7 @@ gds_check = $(PYTHON) scripts/gds_check.py --gds $(2) --def $(BUILD)/$(1)/final.
 # source:target pairs of one level
 handoff_files = $(BUILD)/$(1)/final.gds:$(1).gds $(BUILD)/$(1)/final.v:$(1).v \
   $(foreach file,$($(1)_VIEW_FILES),$(file):$(notdir $(file))) \
-  $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc:$(1).$(mode).sdc) \
+  $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/sdc/$(1).$(mode).sdc:$(1).$(mode).sdc) \
   $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/signoff/$(1)/parasitics/$(corner).spef:$(1)_$(corner).spef) \
   $(foreach corner,$(VIEW_CORNERS),$(foreach kind,csv log,\
     $(CHECKS)/liberty/$(1)_$(corner).$(kind):reports/liberty_$(corner).$(kind)))
@@ -378,6 +377,7 @@ handoff_level = mkdir -p $(HANDOFF)/$(1)/reports; \
 handoff: sova_tile-final sova_tile-views nereid_sova-final nereid_sova-views
 	rm -rf $(HANDOFF)
 	@status=0; \
+	$(MAKE) --no-print-directory -j $(CHECK_JOBS) handoff-sdc-files || status=1; \
 	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level));) \
 	$(call handoff_step,$(PYTHON) scripts/pin_check.py --def $(BUILD)/nereid_sova/final.def \
 	  --lef $(HANDOFF)/nereid_sova/nereid_sova.lef,$(HANDOFF)/nereid_sova/reports/pin_check.txt); \
@@ -388,13 +388,93 @@ handoff: sova_tile-final sova_tile-views nereid_sova-final nereid_sova-views
 	  $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$($(level)_RESULTS)) \
 	  --modes $(HANDOFF_MODES) --pin-level nereid_sova --kit $(HANDOFF_KIT) --kit-file $(HANDOFF_KIT_FILES) \
 	  || status=1; \
+	$(MAKE) --no-print-directory -j $(CHECK_JOBS) handoff-sdc-check > $(HANDOFF)/nereid_sova/reports/sdc_check.txt 2>&1 \
+	  || status=1; \
+	grep -E '^(PASS|FAIL) ' $(HANDOFF)/nereid_sova/reports/sdc_check.txt || status=1; \
 	exit $$status
+
+# Hand-off SDC
+# The timer writes each level's mode constraints as it holds them on the
+# final netlist with its built tree, SS and FF loaded, so that the file
+# needs neither the flow SDC nor sign-off's procedures. The check times each
+# level and mode from the hand-off folder and the kit alone, once on the
+# hand-off SDC and once on the constraints, and the two must agree.
+HANDOFF_SDC_CORNERS = SS FF
+handoff_view_SS = slow
+handoff_view_FF = fast
+handoff_child_nereid_sova = sova_tile
+HANDOFF_SDC_RUNS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(level).$(mode)))
+handoff_run_level = $(firstword $(subst ., ,$(1)))
+handoff_run_mode = $(lastword $(subst ., ,$(1)))
+
+# Netlist, parasitics and child views of a level, from the build or the hand-off folder
+handoff_sdc_build = HANDOFF_SDC_NETLIST=$(abspath $(BUILD)/$(1)/final.v) \
+  HANDOFF_SDC_SPEFS="$(foreach corner,$(HANDOFF_SDC_CORNERS),$(corner) $(abspath $(BUILD)/signoff/$(1)/parasitics/$(corner).spef))" \
+  $(foreach child,$(handoff_child_$(1)),HANDOFF_SDC_CHILD_LIBS="$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+    $(corner) $(abspath $($(child)_VIEWS)/$(child)_$(handoff_view_$(corner)).lib))")
+handoff_sdc_folder = HANDOFF_SDC_NETLIST=$(abspath $(2)/$(1)/$(1).v) \
+  HANDOFF_SDC_SPEFS="$(foreach corner,$(HANDOFF_SDC_CORNERS),$(corner) $(abspath $(2)/$(1)/$(1)_$(corner).spef))" \
+  $(foreach child,$(handoff_child_$(1)),HANDOFF_SDC_CHILD_LIBS="$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+    $(corner) $(abspath $(2)/$(child)/$(child)_$(handoff_view_$(corner)).lib))")
+
+# $(1) level, $(2) mode, $(3) write or time, $(4) constraints or handoff, $(5) SDC, $(6) inputs,
+# $(7) written SDC or figures
+handoff_sdc_session = $(call check_session,$(1),$(STA_EXE)) RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl \
+  RUN_LOG_NAME_STEM=handoff_sdc_$(2)_$(3)_$(4) HANDOFF_SDC_TASK=$(3) HANDOFF_SDC_KIND=$(4) HANDOFF_SDC_MODE=$(2) \
+  HANDOFF_SDC_FILE=$(abspath $(5)) $(6) $(if $(filter write,$(3)),HANDOFF_SDC_OUT,HANDOFF_SDC_REPORT)=$(abspath $(7))
+
+define handoff_sdc_level
+$$(BUILD)/$(1)/sdc/$(1).%.sdc: $$(BUILD)/$(1)/final.v constraints/$(1).%.sdc constraints/$(1).flow.sdc \
+  scripts/handoff_sdc.tcl $$(foreach corner,$$(HANDOFF_SDC_CORNERS),$$(BUILD)/signoff/$(1)/parasitics/$$(corner).spef) \
+  $$(foreach child,$$(handoff_child_$(1)),$$(foreach corner,$$(HANDOFF_SDC_CORNERS),\
+    $$($$(child)_VIEWS)/$$(child)_$$(handoff_view_$$(corner)).lib))
+	@mkdir -p $$(dir $$@)
+	$$(call handoff_sdc_session,$(1),$$*,write,constraints,constraints/$(1).$$*.sdc,$$(call handoff_sdc_build,$(1)),$$@) \
+	  > $$(BUILD)/$(1)/sdc/$(1).$$*.log 2>&1 || (tail -20 $$(BUILD)/$(1)/sdc/$(1).$$*.log; exit 1)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_sdc_level,$(level))))
+
+.PHONY: handoff-sdc-files handoff-sdc-check handoff-sdc-test
+handoff-sdc-files: $(foreach run,$(HANDOFF_SDC_RUNS),$(BUILD)/$(call handoff_run_level,$(run))/sdc/$(run).sdc)
+
+HANDOFF_SDC_CHECK = $(BUILD)/handoff-sdc-check
+handoff_sdc_time = $(call handoff_sdc_session,$(call handoff_run_level,$(1)),$(call handoff_run_mode,$(1)),time,$(2),$(3),\
+  $(call handoff_sdc_folder,$(call handoff_run_level,$(1)),$(HANDOFF)),$(4))
+handoff_sdc_compare = $(PYTHON) scripts/sdc_compare.py --label $(1) --reference $(2) --candidate $(3)
+
+$(HANDOFF_SDC_CHECK)/%.constraints.txt: FORCE
+	@mkdir -p $(dir $@)
+	@$(call session_run,$(call handoff_sdc_time,$*,constraints,constraints/$*.sdc,$@),$(basename $@).log)
+
+$(HANDOFF_SDC_CHECK)/%.handoff.txt: FORCE
+	@mkdir -p $(dir $@)
+	@$(call session_run,$(call handoff_sdc_time,$*,handoff,$(HANDOFF)/$(call handoff_run_level,$*)/$*.sdc,$@),$(basename $@).log)
+
+$(HANDOFF_SDC_CHECK)/%.compare.log: $(HANDOFF_SDC_CHECK)/%.constraints.txt $(HANDOFF_SDC_CHECK)/%.handoff.txt
+	@$(call session_run,$(call handoff_sdc_compare,$*,$(word 1,$^),$(word 2,$^)),$@)
+
+handoff-sdc-check: $(foreach run,$(HANDOFF_SDC_RUNS),$(HANDOFF_SDC_CHECK)/$(run).compare.log)
+	@$(call session_verdicts,$(foreach run,$(HANDOFF_SDC_RUNS),\
+	  $(HANDOFF_SDC_CHECK)/$(run).constraints.log $(HANDOFF_SDC_CHECK)/$(run).handoff.log $(HANDOFF_SDC_CHECK)/$(run).compare.log))
+
+# The check must fail on a copy of the top's func SDC without the bus input budget
+handoff-sdc-test: $(HANDOFF_SDC_CHECK)/nereid_sova.func.constraints.txt
+	@mkdir -p $(HANDOFF_TEST)/sdc
+	grep -v -E '^set_input_delay .* -max .*get_ports \{(smp|rel)_in_' $(HANDOFF)/nereid_sova/nereid_sova.func.sdc \
+	  > $(HANDOFF_TEST)/sdc/nereid_sova.func.sdc
+	! cmp -s $(HANDOFF)/nereid_sova/nereid_sova.func.sdc $(HANDOFF_TEST)/sdc/nereid_sova.func.sdc
+	$(call handoff_sdc_time,nereid_sova.func,handoff,$(HANDOFF_TEST)/sdc/nereid_sova.func.sdc,\
+	  $(HANDOFF_TEST)/sdc/nereid_sova.func.txt) > $(HANDOFF_TEST)/sdc/session.log 2>&1
+	! $(call handoff_sdc_compare,nereid_sova.func,$<,$(HANDOFF_TEST)/sdc/nereid_sova.func.txt) \
+	  > $(HANDOFF_TEST)/sdc/compare.log 2>&1
+	grep '^FAIL hand-off SDC nereid_sova.func timed_endpoints_setup' $(HANDOFF_TEST)/sdc/compare.log
+	@echo "hand-off SDC check failed on the missing bus input budget, as it must"
 
 # Tests of the hand-off checks, each on a faulty copy under $(HANDOFF_TEST)
 HANDOFF_TEST = $(BUILD)/handoff-test
 
 .PHONY: handoff-test handoff-lef-test handoff-gds-test handoff-manifest-test
-handoff-test: handoff-lef-test handoff-gds-test handoff-manifest-test
+handoff-test: handoff-lef-test handoff-gds-test handoff-manifest-test handoff-sdc-test
 
 # The LEF check must fail on a copy with one pin on another layer, VDD off
 # M8 and M9, and no obstruction on M7
