@@ -5,7 +5,7 @@ include tools/tools.mk $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 SHELL := /bin/bash
 
 LEVELS = sova_tile nereid_sova
@@ -273,32 +273,40 @@ tile-layout-check: tile-early-check tile-route-check sova_tile-equiv sova_tile-e
 equiv-check: $(foreach level,$(EQUIV_LEVELS),$(level)-equiv $(level)-equiv-test)
 
 # Stages of one level share the flow's work folder, so each level's steps
-# run in order. Once the tile's views exist, its checks and proofs run in
-# the background beside the top's flow, and the top's early check and
-# proofs beside its routed checks. Every job's log is shown at the end.
+# run in order, but a level's four views are written side by side. Once the
+# tile's views exist, its checks and proofs run in the background beside
+# the top's flow, and the top's early check beside the rest of that flow.
+# The top's routed checks, the longest step, start as soon as its final
+# data exist, beside its floorplan check, its proofs and the function
+# checks, which wait until then to leave the cores to the flows. Every
+# job's log is shown at the end.
 ci_job = $(MAKE) --no-print-directory $(1) > $(CI_OUT)/$(2).log 2>&1
 ci_wait = wait $$$(1); code=$$?; echo "$(1), exit $$code:"; cat $(CI_OUT)/$(1).log; \
   test $$code -eq 0 || status=1
 
 .PHONY: layout-check
-layout-check: sova_tile-final sova_tile-views
+layout-check:
 	@mkdir -p $(CI_OUT)
 	@status=0; \
+	$(MAKE) --no-print-directory sova_tile-final || status=1; \
+	$(MAKE) --no-print-directory -j 4 sova_tile-views || status=1; \
 	$(call ci_job,tile-layout-check,tile) & tile=$$!; \
 	$(MAKE) --no-print-directory nereid_sova-place-report || status=1; \
 	$(call ci_job,top-early-check,top_early) & top_early=$$!; \
 	$(MAKE) --no-print-directory nereid_sova-final || status=1; \
-	$(call ci_job,nereid_sova-equiv nereid_sova-equiv-test,top_equiv) & top_equiv=$$!; \
-	$(MAKE) --no-print-directory top-route-check || status=1; \
-	$(call ci_wait,top_equiv); $(call ci_wait,top_early); $(call ci_wait,tile); \
+	$(call ci_job,function-check,function) & function=$$!; \
+	$(call ci_job,nereid_sova-check-final nereid_sova-equiv nereid_sova-equiv-test,top_equiv) & top_equiv=$$!; \
+	signoff run signoff/nereid_sova.toml --only $(ROUTE_CHECKS) -j $(CI_TOP_SIGNOFF_THREADS) \
+	  --out $(CI_OUT)/nereid_sova-route || status=1; \
+	$(call ci_wait,top_equiv); $(call ci_wait,top_early); $(call ci_wait,tile); $(call ci_wait,function); \
 	exit $$status
 
-ci: tools-check model-test
+ci: tools-check
 	@mkdir -p $(CI_OUT)
 	@status=0; \
-	$(call ci_job,function-check,function) & function=$$!; \
+	$(call ci_job,model-test,model) & model=$$!; \
 	$(MAKE) --no-print-directory layout-check || status=1; \
-	$(call ci_wait,function); \
+	$(call ci_wait,model); \
 	exit $$status
 
 # Sign-off from a clean checkout
@@ -308,7 +316,7 @@ ci: tools-check model-test
 # both. Then the project's own checks run on the final data, side by side,
 # and the hand-off views are collected. Every step runs even when one before
 # it failed, and the target fails if any did.
-SIGNOFF_THREADS ?= 4
+SIGNOFF_THREADS ?= 8
 CHECK_JOBS ?= 7
 
 .PHONY: signoff release
@@ -384,13 +392,12 @@ handoff: sova_tile-final sova_tile-views nereid_sova-final nereid_sova-views
 	$(call handoff_step,$(PYTHON) scripts/scan_chains.py --tile $(HANDOFF)/sova_tile/sova_tile.v \
 	  --top $(HANDOFF)/nereid_sova/nereid_sova.v --expect $(HANDOFF)/nereid_sova/reports/scan_chains.hex,\
 	  $(HANDOFF)/nereid_sova/reports/scan_chains.txt); \
+	$(call handoff_step,$(MAKE) --no-print-directory -j $(CHECK_JOBS) handoff-sdc-check,\
+	  $(HANDOFF)/nereid_sova/reports/sdc_check.txt); \
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --build $(BUILD) \
 	  $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$($(level)_RESULTS)) \
 	  --modes $(HANDOFF_MODES) --pin-level nereid_sova --kit $(HANDOFF_KIT) --kit-file $(HANDOFF_KIT_FILES) \
 	  || status=1; \
-	$(MAKE) --no-print-directory -j $(CHECK_JOBS) handoff-sdc-check > $(HANDOFF)/nereid_sova/reports/sdc_check.txt 2>&1 \
-	  || status=1; \
-	grep -E '^(PASS|FAIL) ' $(HANDOFF)/nereid_sova/reports/sdc_check.txt || status=1; \
 	exit $$status
 
 # Hand-off SDC
@@ -458,14 +465,16 @@ handoff-sdc-check: $(foreach run,$(HANDOFF_SDC_RUNS),$(HANDOFF_SDC_CHECK)/$(run)
 	  $(HANDOFF_SDC_CHECK)/$(run).constraints.log $(HANDOFF_SDC_CHECK)/$(run).handoff.log $(HANDOFF_SDC_CHECK)/$(run).compare.log))
 
 # The check must fail on a copy of the top's func SDC without the bus input budget
-handoff-sdc-test: $(HANDOFF_SDC_CHECK)/nereid_sova.func.constraints.txt
+handoff-sdc-test:
+	test -s $(HANDOFF_SDC_CHECK)/nereid_sova.func.constraints.txt
 	@mkdir -p $(HANDOFF_TEST)/sdc
 	grep -v -E '^set_input_delay .* -max .*get_ports \{(smp|rel)_in_' $(HANDOFF)/nereid_sova/nereid_sova.func.sdc \
 	  > $(HANDOFF_TEST)/sdc/nereid_sova.func.sdc
 	! cmp -s $(HANDOFF)/nereid_sova/nereid_sova.func.sdc $(HANDOFF_TEST)/sdc/nereid_sova.func.sdc
 	$(call handoff_sdc_time,nereid_sova.func,handoff,$(HANDOFF_TEST)/sdc/nereid_sova.func.sdc,\
 	  $(HANDOFF_TEST)/sdc/nereid_sova.func.txt) > $(HANDOFF_TEST)/sdc/session.log 2>&1
-	! $(call handoff_sdc_compare,nereid_sova.func,$<,$(HANDOFF_TEST)/sdc/nereid_sova.func.txt) \
+	! $(call handoff_sdc_compare,nereid_sova.func,$(HANDOFF_SDC_CHECK)/nereid_sova.func.constraints.txt,\
+	  $(HANDOFF_TEST)/sdc/nereid_sova.func.txt) \
 	  > $(HANDOFF_TEST)/sdc/compare.log 2>&1
 	grep '^FAIL hand-off SDC nereid_sova.func timed_endpoints_setup' $(HANDOFF_TEST)/sdc/compare.log
 	@echo "hand-off SDC check failed on the missing bus input budget, as it must"

@@ -52,9 +52,10 @@ def expected_files(level, modes, with_pins, with_scan):
         files[f"{level}/reports/liberty_{name}.csv"] = ("Liberty comparison", corner, "", "project check")
         files[f"{level}/reports/liberty_{name}.log"] = ("Liberty comparison log", corner, "", "project check")
     for mode in modes:
-        files[f"{level}/{level}.{mode}.sdc"] = ("SDC", "", mode, "repository")
+        files[f"{level}/{level}.{mode}.sdc"] = ("SDC", "", mode, "timer")
     if with_pins:
         files[f"{level}/reports/pin_check.txt"] = ("pin check", "", "", "hand-off")
+        files[f"{level}/reports/sdc_check.txt"] = ("hand-off SDC check", "", "", "hand-off")
     if with_scan:
         files[f"{level}/reports/scan_chains.txt"] = ("scan trace", "", "", "hand-off")
         files[f"{level}/reports/scan_chains.hex"] = ("scan lengths for simulation", "", "", "hand-off")
@@ -69,9 +70,6 @@ def hand_off_name(input_path, levels):
     match = re.search(r"(?:^|/)(\w+)/views/([\w.]+)$", input_path)
     if match and match.group(1) in levels:
         return f"{match.group(1)}/{match.group(2)}"
-    match = re.search(r"^constraints/(\w+)\.(\w+)\.sdc$", input_path)
-    if match and match.group(1) in levels:
-        return f"{match.group(1)}/{match.group(1)}.{match.group(2)}.sdc"
     return None
 
 
