@@ -12,6 +12,7 @@ LEVELS = sova_tile nereid_sova
 CHECK_BAD_PIN = win_data[0]
 # An outline one row taller than the fixed one
 CHECK_BAD_DIE_AREA = 0 0 93.744 104.220
+KIT_GDS = $(wildcard $(FLOW_HOME)/platforms/asap7/gds/*.gds)
 RTL_FILES ?= rtl/sova_pkg.sv $(filter-out rtl/sova_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 .PHONY: all synth
@@ -103,10 +104,14 @@ $$(BUILD)/$(1)/final.def: $$($(1)_RESULTS)/6_final.odb
 $$(BUILD)/$(1)/final.v: $$($(1)_RESULTS)/6_final.odb
 	cp $$($(1)_RESULTS)/6_final.v $$@
 
-# Pin shapes go onto the drawing layers too, where the level above meets them
-$$(BUILD)/$(1)/final.gds: $$($(1)_RESULTS)/6_final.odb flow/common/gds_pins.py
+# Cells that the merge joined from the kit and a child's stream go back to
+# one definition, and pin shapes go onto the drawing layers too, where the
+# level above meets them. A level lists the streams it merges in
+# LEVEL_GDS_CHILDREN.
+$$(BUILD)/$(1)/final.gds: $$($(1)_RESULTS)/6_final.odb flow/common/gds_final.py
 	$$($(1)_FLOW) do-gds
-	klayout -zz -rd input=$$($(1)_RESULTS)/6_final.gds -rd output=$$@ -r flow/common/gds_pins.py
+	klayout -zz -rd input=$$($(1)_RESULTS)/6_final.gds -rd output=$$@ -rd kit="$$(KIT_GDS)" \
+	  -rd children="$$($(1)_GDS_CHILDREN)" -r flow/common/gds_final.py
 
 $$(BUILD)/$(1)/3_place.def: $$($(1)_RESULTS)/3_place.odb $$($(1)_FUNC_SDC) flow/common/place_report.tcl
 	$$($(1)_FLOW) run RUN_SCRIPT=$$(CURDIR)/flow/common/place_report.tcl \

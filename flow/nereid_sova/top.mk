@@ -11,6 +11,7 @@ TOP_TILE_VIEW_FILES = $(TOP_TILE_VIEWS)/sova_tile.lef $(TOP_TILE_VIEWS)/sova_til
 # The stream of the top takes the tile's routed stream.
 TOP_TILE_GDS ?= $(BUILD)/sova_tile/final.gds
 nereid_sova_FLOW += TILE_GDS=$(abspath $(TOP_TILE_GDS))
+nereid_sova_GDS_CHILDREN = $(TOP_TILE_GDS)
 $(BUILD)/nereid_sova/final.gds: $(TOP_TILE_GDS)
 
 $(nereid_sova_RESULTS)/1_synth.odb: $(TOP_TILE_VIEW_FILES)
