@@ -359,7 +359,8 @@ handoff_children_nereid_sova = --child sova_tile=$(BUILD)/sova_tile/final.gds $(
 
 lef_check = $(PYTHON) scripts/lef_check.py --def $(BUILD)/$(1)/final.def --lef $(2) --macro $(1) \
   --supply-layers $(handoff_supply_$(1)) --obs-layers $(handoff_obs_$(1))
-gds_check = $(PYTHON) scripts/gds_check.py --gds $(2) --def $(BUILD)/$(1)/final.def $(handoff_children_$(1))
+gds_check = $(PYTHON) scripts/gds_check.py --gds $(2) --def $(BUILD)/$(1)/final.def $(handoff_children_$(1)) \
+  --kit $(KIT_GDS)
 
 # source:target pairs of one level
 handoff_files = $(BUILD)/$(1)/final.gds:$(1).gds $(BUILD)/$(1)/final.v:$(1).v \
@@ -413,7 +414,9 @@ handoff-lef-test: $(nereid_sova_VIEWS)/nereid_sova.lef $(BUILD)/nereid_sova/fina
 	grep '^FAIL nereid_sova obstructions: .*none on M7' $(HANDOFF_TEST)/lef_check.txt
 	@echo "LEF check failed on the faulty copy, as it must"
 
-# The GDS check must fail when the tile's cell is left as an empty reference
+# The GDS check must fail when the tile's cell is left as an empty reference,
+# when one structure is written twice in the stream, and when a kit cell
+# holds its shapes twice
 handoff-gds-test: $(BUILD)/nereid_sova/final.gds $(BUILD)/sova_tile/final.gds
 	@mkdir -p $(HANDOFF_TEST)
 	$(PYTHON) scripts/handoff_plant.py gds-empty-cell $< $(HANDOFF_TEST)/nereid_sova.gds --cell sova_tile
@@ -421,6 +424,16 @@ handoff-gds-test: $(BUILD)/nereid_sova/final.gds $(BUILD)/sova_tile/final.gds
 	grep '^FAIL nereid_sova geometry: .*without layout: sova_tile' $(HANDOFF_TEST)/gds_check.txt
 	grep '^FAIL nereid_sova merged sova_tile' $(HANDOFF_TEST)/gds_check.txt
 	@echo "GDS check failed on the empty tile, as it must"
+	$(PYTHON) scripts/handoff_plant.py gds-repeat-name $< $(HANDOFF_TEST)/nereid_sova_repeat.gds --cell VIA_VIA12
+	! $(call gds_check,nereid_sova,$(HANDOFF_TEST)/nereid_sova_repeat.gds) > $(HANDOFF_TEST)/gds_check_repeat.txt 2>&1
+	grep '^FAIL nereid_sova structure names: .*repeated: VIA_VIA12' $(HANDOFF_TEST)/gds_check_repeat.txt
+	@echo "GDS check failed on the structure written twice, as it must"
+	$(PYTHON) scripts/handoff_plant.py gds-double-cell $< $(HANDOFF_TEST)/nereid_sova_double.gds \
+	  --cell DECAPx10_ASAP7_75t_R
+	! $(call gds_check,nereid_sova,$(HANDOFF_TEST)/nereid_sova_double.gds) > $(HANDOFF_TEST)/gds_check_double.txt 2>&1
+	grep '^FAIL nereid_sova kit cells: .*DECAPx10_ASAP7_75t_R 308 shapes against the kit.s 154' \
+	  $(HANDOFF_TEST)/gds_check_double.txt
+	@echo "GDS check failed on the doubled kit cell, as it must"
 
 # The manifest must fail on a copy of the hand-off without the tile's SS
 # SPEF and with a top LEF dated before its layout

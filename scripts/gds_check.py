@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
 """Hierarchy of a level's GDS: its macros placed as in the DEF, each hardened child merged with the
-geometry of its own GDS, and no cell left without layout but the named abstracts."""
+geometry of its own GDS, no cell left without layout but the named abstracts, each structure defined
+once and each kit cell as in the kit."""
 
 import argparse
+import collections
 import re
+import struct
 import sys
 
 import klayout.db as db
@@ -21,6 +24,26 @@ def read_layout(path):
     except RuntimeError as error:
         fail_inputs(f"{path}: {error}")
     return layout
+
+
+def structure_names(path):
+    """Every STRNAME of the stream in file order, read from the raw records."""
+    try:
+        data = open(path, "rb").read()
+    except OSError as error:
+        fail_inputs(str(error))
+    names = []
+    position = 0
+    while position + 4 <= len(data):
+        length, record = struct.unpack(">HB", data[position:position + 3])
+        if length < 4 or position + length > len(data):
+            fail_inputs(f"{path}: broken record at byte {position}")
+        if record == 0x06:
+            names.append(data[position + 4:position + length].rstrip(b"\0").decode("ascii", "replace"))
+        elif record == 0x04:
+            return names
+        position += length
+    fail_inputs(f"{path}: no ENDLIB record")
 
 
 def def_masters(path, names):
@@ -59,12 +82,20 @@ def flat_counts(layout):
     return counts
 
 
+def shape_counts(layout, cell):
+    return collections.Counter(cell_shapes(layout, cell))
+
+
 def cell_shapes(layout, cell):
     shapes = []
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         shapes.extend((info.layer, info.datatype, str(shape)) for shape in cell.shapes(index).each())
     return shapes
+
+
+def own_count(layout, cell):
+    return sum(cell.shapes(index).size() for index in layout.layer_indexes())
 
 
 def cell_placements(cell):
@@ -85,6 +116,8 @@ def main():
                         help="hardened level instantiated here, with its own GDS")
     parser.add_argument("--abstract", action="append", default=[], metavar="NAME",
                         help="macro that the kit gives as an abstract only, with no layout")
+    parser.add_argument("--kit", nargs="+", required=True, metavar="GDS",
+                        help="the kit's cell GDS files")
     args = parser.parse_args()
 
     children = {}
@@ -95,8 +128,17 @@ def main():
         children[name] = path
 
     design, expected = def_masters(args.def_file, list(children) + args.abstract)
-    layout = read_layout(args.gds)
     failures = 0
+
+    # Structures defined once
+    # Read from the raw records before KLayout's reader, which refuses a repeated name or, with other
+    # options, joins the repeats into one cell.
+    names = structure_names(args.gds)
+    repeats = sorted(name for name, count in collections.Counter(names).items() if count > 1)
+    failures += verdict(not repeats, f"{design} structure names",
+                        f"{len(names)} structures, {len(repeats)} names repeated" +
+                        (f": {', '.join(repeats[:5])}" if repeats else ""))
+    layout = read_layout(args.gds)
 
     # Top cell
     tops = [cell.name for cell in layout.top_cells()]
@@ -127,9 +169,27 @@ def main():
             print(f"NOTE {design} {name}: {placed.get(name, 0)} instances without layout, "
                   f"since the kit gives it as an abstract only")
 
+    # Kit cells as in the kit
+    kit = {}
+    for path in args.kit:
+        library = read_layout(path)
+        for cell in library.each_cell():
+            kit[cell.name] = (library, cell)
+    if not kit:
+        fail_inputs("the kit's GDS files hold no cells")
+    used = [cell for cell in layout.each_cell() if cell.name in kit]
+    changed = []
+    for cell in used:
+        library, own = kit[cell.name]
+        merged = shape_counts(layout, cell)
+        if merged != shape_counts(library, own) or cell_placements(cell) != cell_placements(own):
+            changed.append(f"{cell.name} {sum(merged.values())} shapes against the kit's {own_count(library, own)}")
+    failures += verdict(used and not changed, f"{design} kit cells",
+                        f"{len(used) - len(changed)} of {len(used)} cells with exactly the kit's shapes" +
+                        (f"; {len(changed)} differ: {', '.join(changed[:5])}" if changed else ""))
+
     # Hardened children against their own GDS
-    # The merge joins cells by name, and the kit's copy of a standard cell meets the child's copy, so a
-    # cell may hold each shape twice. The comparison is of distinct shapes and of placements.
+    # Shapes are compared as counts, so a cell that the merge joined from two definitions fails.
     for name, path in children.items():
         if layout.cell(name) is None:
             failures += verdict(False, f"{design} merged {name}", "no such cell in the GDS")
@@ -140,17 +200,14 @@ def main():
             fail_inputs(f"{path} has top cells {', '.join(cell.name for cell in own_tops)}, not {name}")
         cells = [own.cell(index) for index in own_tops[0].called_cells()] + [own_tops[0]]
         differ = []
-        doubled = 0
         for cell in cells:
             merged = layout.cell(cell.name)
             if merged is None:
                 differ.append(f"{cell.name} missing")
                 continue
-            merged_shapes = cell_shapes(layout, merged)
-            own_shapes = cell_shapes(own, cell)
-            if set(merged_shapes) != set(own_shapes) or cell_placements(merged) != cell_placements(cell):
+            if shape_counts(layout, merged) != shape_counts(own, cell) or \
+                    cell_placements(merged) != cell_placements(cell):
                 differ.append(cell.name)
-            doubled += len(merged_shapes) > len(own_shapes)
         same_box = layout.cell(name).dbbox() == own_tops[0].dbbox()
         detail = f"{len(cells) - len(differ)} of {len(cells)} cells of {path} with the same shapes and placements"
         if differ:
@@ -159,9 +216,6 @@ def main():
             detail += f"; box {layout.cell(name).dbbox()} against {own_tops[0].dbbox()}"
         failures += verdict(not differ and same_box and counts[layout.cell(name).cell_index()],
                             f"{design} merged {name}", detail)
-        if doubled:
-            print(f"NOTE {design} merged {name}: {doubled} of its cells hold more shapes than in {path}, the same "
-                  f"shapes repeated, as the merge joined the kit's copy and the child's copy of each")
 
     sys.exit(1 if failures else 0)
 

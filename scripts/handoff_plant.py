@@ -3,6 +3,7 @@
 
 import argparse
 import re
+import struct
 import sys
 
 
@@ -58,6 +59,44 @@ def gds_empty_cell(source, target, cell_name):
     print(f"planted in {target}: {cell_name} emptied")
 
 
+def gds_repeat_name(source, target, cell_name):
+    """Writes one structure's records, BGNSTR to ENDSTR, twice at byte level."""
+    data = open(source, "rb").read()
+    position = 0
+    start = name = None
+    while position + 4 <= len(data):
+        length, record = struct.unpack(">HB", data[position:position + 3])
+        if length < 4:
+            break
+        if record == 0x05:
+            start = position
+        elif record == 0x06:
+            name = data[position + 4:position + length].rstrip(b"\0").decode("ascii", "replace")
+        elif record == 0x07 and name == cell_name:
+            end = position + length
+            open(target, "wb").write(data[:end] + data[start:end] + data[end:])
+            print(f"planted in {target}: structure {cell_name} written twice")
+            return
+        position += length
+    sys.exit(f"handoff_plant: {source} has no structure {cell_name}")
+
+
+def double_cell(source, target, cell_name):
+    """Inserts every shape of one cell a second time, as a merge of two equal definitions does."""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(source)
+    cell = layout.cell(cell_name)
+    if cell is None:
+        sys.exit(f"handoff_plant: {source} has no cell {cell_name}")
+    for index in layout.layer_indexes():
+        shapes = [shape.dup() for shape in cell.shapes(index).each()]
+        for shape in shapes:
+            cell.shapes(index).insert(shape)
+    layout.write(target)
+    print(f"planted in {target}: shapes of {cell_name} doubled")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -72,11 +111,20 @@ def main():
     gds.add_argument("source")
     gds.add_argument("target")
     gds.add_argument("--cell", required=True)
+    for command in ("gds-repeat-name", "gds-double-cell"):
+        gds = commands.add_parser(command)
+        gds.add_argument("source")
+        gds.add_argument("target")
+        gds.add_argument("--cell", required=True)
     args = parser.parse_args()
 
     if args.command == "lef":
         lef_faults(args.source, args.target, re.sub(r"\\", "", args.pin), args.supply, args.supply_layers,
                    args.obs_layer)
+    elif args.command == "gds-repeat-name":
+        gds_repeat_name(args.source, args.target, args.cell)
+    elif args.command == "gds-double-cell":
+        double_cell(args.source, args.target, args.cell)
     else:
         gds_empty_cell(args.source, args.target, args.cell)
 
