@@ -455,6 +455,7 @@ handoff_sdc_time = $(call handoff_sdc_session,$(call handoff_run_level,$(1)),$(c
   $(call handoff_sdc_folder,$(call handoff_run_level,$(1)),$(HANDOFF)),$(4))
 handoff_sdc_compare = $(PYTHON) scripts/sdc_compare.py --label $(1) --reference $(2) --candidate $(3)
 
+.PRECIOUS: $(HANDOFF_SDC_CHECK)/%.constraints.txt $(HANDOFF_SDC_CHECK)/%.handoff.txt
 $(HANDOFF_SDC_CHECK)/%.constraints.txt: FORCE
 	@mkdir -p $(dir $@)
 	@$(call session_run,$(call handoff_sdc_time,$*,constraints,constraints/$*.sdc,$@),$(basename $@).log)
