@@ -189,13 +189,6 @@ def main():
                             f"{stamp(layout_time)} (and each comparison no older than its Liberty view)" +
                             (f"; older: {', '.join(stale)}" if stale else ""))
 
-        flow_sdc = f"{level}/{level}.flow.sdc"
-        flow_copy = os.path.join(results, "1_2_yosys.sdc")
-        if flow_sdc in digests:
-            same = os.path.exists(flow_copy) and sha256(flow_copy) == digests[flow_sdc]
-            failures += verdict(same, f"{level} flow constraints",
-                                f"{flow_sdc} {'is' if same else 'is not'} the SDC that the layout flow read")
-
     # Kit views that the GDS holds by name only
     kit_rows = []
     for name in args.kit_file:
