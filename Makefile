@@ -337,11 +337,16 @@ signoff:
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
-# The release bars at both levels, each in a folder of its own, so the
-# recorded sign-off runs stay as they are
+# The release bars at both levels, side by side, each in a folder of its
+# own, so the recorded sign-off runs stay as they are
 release:
-	signoff run signoff/sova_tile.toml --release -j $(SIGNOFF_THREADS) --out $(BUILD)/release/sova_tile
-	signoff run signoff/nereid_sova.toml --release -j $(SIGNOFF_THREADS) --out $(BUILD)/release/nereid_sova
+	@mkdir -p $(BUILD)/release
+	@status=0; \
+	signoff run signoff/sova_tile.toml --release -j $(SIGNOFF_THREADS) --out $(BUILD)/release/sova_tile \
+	  > $(BUILD)/release/sova_tile.log 2>&1 & tile=$$!; \
+	signoff run signoff/nereid_sova.toml --release -j $(SIGNOFF_THREADS) --out $(BUILD)/release/nereid_sova || status=1; \
+	wait $$tile || status=1; cat $(BUILD)/release/sova_tile.log; \
+	exit $$status
 
 # Hand-off views of the macro
 # The routed macro and the tile it instantiates, with the parasitics of
