@@ -552,3 +552,14 @@ that the commit then took in.
      - 
      - 
      - 
+   * - ci-10
+     - f2f9134
+     - both
+     - CI exit 0, 27 min on an idle machine
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
