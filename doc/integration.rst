@@ -12,9 +12,9 @@ after the equalizer sent it (102 cycles at COPIES = 4). Every copy inserts at
 the same latency relative to its own inputs, so the position of a copy in the
 row does not matter.
 
-Figures on this page come from the release run, release-1 (see ``runs/``),
-unless another run is named. Figures read from the views are those of the
-hand-off of release-1.
+Figures on this page come from the run of release 1.0.1, release-2 (see
+``runs/``), unless another run is named. The layouts are those of release
+1.0, so the timing, power and view figures are the same as in release-1.
 
 Hand-off views
 ==============
@@ -33,9 +33,8 @@ File (``LEVEL/``)                   Content
 ``LEVEL_slow.lib`` and so on        timing views at SS, TT and FF
 ``LEVEL_SS.spef`` and so on         parasitics of the level's sign-off run. ASAP7 has one set
                                     of RC rules, so the three files hold the same extraction.
-``LEVEL.func.sdc``,                 the constraints of each mode and the flow SDC that both
-``LEVEL.shift.sdc``,                source
-``LEVEL.flow.sdc``
+``LEVEL.func.sdc``,                 the constraints of each mode, written by the timer with
+``LEVEL.shift.sdc``                 every value resolved (see below)
 ``reports/lef_check.txt``           the LEF against the level's DEF
 ``reports/gds_check.txt``           the GDS hierarchy against the DEF and the tile's own GDS
 ``reports/liberty_CORNER.csv``      each arc of the views against the extracted level, and
@@ -45,6 +44,8 @@ and ``.log``                        the verdict
 ``reports/scan_chains.txt``         length and polarity of every chain (top only)
 ``reports/scan_chains.hex``         the chain lengths in the form the scan simulation
                                     reads (top only)
+``reports/sdc_check.txt``           the hand-off SDC timed against the constraints, both
+                                    levels (top only)
 ==================================  ===========================================================
 
 ``MANIFEST.csv`` gives every file's level, corner or mode, the sign-off run
@@ -53,11 +54,11 @@ report), whether that run read the file itself, the commit and whether the
 working tree differed from it, and the sha256. ``SHA256SUMS`` holds the same
 sums for ``sha256sum -c``. The rule fails when a file is missing or older
 than the layout it describes, when a sign-off run read another layout or
-another version of a file than the one handed off, or when the LEF or GDS
-check fails.
+another version of a file than the one handed off, or when the LEF, GDS or
+SDC check fails.
 
-The hand-off of release-1 holds 43 files and four kit views, and its LEF
-and GDS checks pass at both levels.
+The hand-off of release-2 holds 42 files and four kit views, and its LEF,
+GDS and SDC checks pass at both levels.
 
 The kit gives the SRAMs (``fakeram7_64x256`` and ``fakeram7_128x64``) as
 LEF and typical Liberty only, with no layout. The macro's GDS therefore
@@ -66,17 +67,21 @@ memories' layout under those names. Their LEF and Liberty are not copied.
 The manifest lists them as ``kit:`` rows with the sha256 of the kit's
 files, so the chip can check that it uses the same ones.
 
-The top's GDS contains the standard cells used in the tile twice over.
-The tile's stream and the kit's both define them, and the merge joined the
-two definitions, so 179 of the tile's cells hold each of their shapes
-twice. The shapes are identical, and the hand-off GDS check found every one
-of the tile's 181 cells with the same shapes and placements as in the
-tile's own GDS. Where the chip's stream defines these cells too, its merge
-should keep one definition of each.
+Every structure of the top's GDS is defined once. The flow's merge reads
+the tile's stream, which carries the standard cells and vias that the tile
+uses, on top of the kit's, and joined the two definitions of each name. In
+release 1.0 that left 179 cells holding each of their shapes twice. The
+last GDS step now sets each such cell back to its source, the kit for
+standard cells and the tile's stream for the tile and its vias, and stops
+on a cell whose content is anything but whole copies of that source. The
+flattened geometry is the same as release 1.0's on every layer. The
+hand-off GDS check scans the stream's records and fails on a structure name
+that occurs twice, and it finds every kit cell with exactly the kit's
+shapes. A chip stream that defines the standard cells too will meet them
+with the same shapes under the same names.
 
 The stream carries no write dates, so the same layout always gives the
-same bytes. The CI build of commit b78d5fc (ci-8) and release-1 wrote
-GDS files with the same sha256 at both levels.
+same bytes. The tile's GDS of release-2 is byte for byte that of release-1.
 
 Abutment and pins
 =================
@@ -165,14 +170,33 @@ clock check of the top, which times the tiles through their views. The bus
 port budgets of 250 ps count from that mean arrival, and the bus stage flops
 stay within the specification's 35 ps of it at every corner.
 
-Between two abutted copies whose ``clk`` pins see the same edge, the views
-leave 108.1 ps of setup at SS (``smp_out_data[357]`` to the next copy's
-``smp_in_data[357]``) and 103.6 ps of hold at FF (``rel_out_data[244]`` to
-``rel_in_data[244]``). We read these from the SS and FF views of release-1
-for all 1,283 bus pins, with 20 ps on the clock pin, the next copy's pin
-capacitance as load and the output transition at the next copy's input. The
-chip's skew between neighbouring copies and its own uncertainty must fit
-within them.
+Between two abutted copies, the check ``make copy-timing`` times every one
+of the 1,283 bus connections through the hand-off Liberty views at SS, TT
+and FF. It uses propagated clocks, the constraints' period, uncertainty
+(21 ps setup, 10 ps hold) and 5% cell derates, 20 ps of transition on the
+clock pins, and each output loaded by its partner input. The chip must keep
+the clock arrival at neighbouring copies within 15 ps of each other, and
+the check times that difference both ways and fails on any negative slack.
+In release-2 it leaves:
+
+==========================================  ========  ========  ========
+Worst slack                                 SS        TT        FF
+==========================================  ========  ========  ========
+setup, clocks equal                         21.3 ps   225.9 ps  336.9 ps
+setup, receiving clock 15 ps earlier        6.3 ps    210.9 ps  321.9 ps
+hold, clocks equal                          222.6 ps  147.3 ps  99.7 ps
+hold, receiving clock 15 ps later           207.6 ps  132.3 ps  84.7 ps
+==========================================  ========  ========  ========
+
+The setup path at SS and TT runs from ``smp_out_data[357]`` to the next
+copy's ``smp_in_data[357]``, and the hold path at FF from
+``smp_out_data[127]`` to ``smp_in_data[127]``. The margins allow the
+receiving copy's clock to arrive at most 21.3 ps before the sending copy's
+(setup at SS) and at most 99.7 ps after it (hold at FF). Release 1.0's notes
+gave 108.1 ps and 103.6 ps, read with ideal clocks and without the derates
+or uncertainty by a script that was not kept. With ideal clocks the timer
+leaves the views' own clock insertion out of the arcs, which made the setup
+margin look about 118 ps larger.
 
 ``pclk`` reaches its registers in 100.4 ps at SS in the view.
 
@@ -200,12 +224,28 @@ the extracted level within the specification's 3% at SS, TT and FF. The
 worst is 0.65%, the early arc from ``apb_sel`` to ``apb_slverr`` at FF, and
 no bus port arc is off by more than 0.21%.
 
-The SDC files are the macro's own sign-off constraints, in ps and fF. The
-flow SDC of each level sources the SDC procedures of the sign-off
-installation (``/opt/signoff/sdc.tcl``) for the mean clock arrival that the
-port budgets count from. The files therefore do not run without that
-installation, and they only make sense on the macro's own netlist. The chip
-times the macro through its Liberty views.
+The hand-off SDC files hold the constraints that each level was signed off
+with, in ps and fF, as the timer holds them on the final netlist with its
+built clock tree. Every value is written out: the clocks with their
+uncertainty, the derates (5% on cells and nets, 10% on the SRAMs, which
+have a typical view only), the port drivers and loads, the case analysis
+on ``scan_en``, the port budgets and the exceptions. Each port budget counts
+from a reference pin (``-reference_pin``), the register clock pin whose
+arrival lies nearest the mean arrival at SS and FF, so the budget follows
+the built tree. The head of each file lists the exceptions in the order of
+the project's constraints, each with its written reason. The files need no
+other SDC and no procedures of the sign-off installation, but they name the
+macro's own cells and pins, so they apply to the handed-off netlist only.
+The chip times the macro through its Liberty views.
+
+To use them, read the kit's libraries of a corner, the child views
+(``sova_tile_slow.lib`` and so on, for the top), the level's netlist and
+its SPEF, then ``read_sdc LEVEL.func.sdc``. ``reports/sdc_check.txt`` shows
+that such a session, reading the hand-off folder and the kit alone, gives
+the same setup and hold WNS and TNS at SS and FF, the same worst port paths
+and the same number of timed endpoints as the project's constraints, for
+each level and mode (top ``func``: setup +19.1 ps at SS, hold +11.9 ps at
+FF, 31,850 endpoints timed for setup).
 
 Power
 =====
@@ -322,22 +362,23 @@ after it left.
 The top's segments are ordered along the clock tree (run hold-1), which
 leaves 438 hold buffers on scan inputs at the top against 13,273 in
 top-signoff-8. A shift of 256 random bits through all 16 chains and the
-tile's four chains was simulated on the final netlists of release-1, and
+tile's four chains was simulated on the final netlists of release-2, and
 every chain gave the bits back with its traced length and polarity.
 
 What was checked and what was not
 =================================
 
-The macro is signed off by release-1. ``make signoff`` rebuilt both levels
-from a clean checkout of commit b78d5fc and gave SIGNOFF PASS for the tile
-(27 checks passed) and for the top with the eight tiles and sixteen SRAMs
-(29 passed). The project's own checks passed as well, and
-``signoff/pending`` is empty. The release runs of sign-off on the same
-layouts gave SIGNOFF PASS with 28 checks passed at the tile and 30 at the
-top.
+The macro was signed off by release-1 (release 1.0), and release-2
+(release 1.0.1) rebuilt and judged it again. ``make signoff`` rebuilt both
+levels from a clean checkout and gave SIGNOFF PASS for the tile and for the
+top with the eight tiles and sixteen SRAMs. The project's own checks
+passed as well, the copy-to-copy check and the hand-off SDC check among
+them, and ``signoff/pending`` is empty. Sign-off passed 27 checks at the
+tile and 29 at the top, and the release runs on the same layouts 28 and
+30.
 
 ==================================  ==================================================
-Check                               Result in release-1
+Check                               Result in release-2
 ==================================  ==================================================
 setup and hold, tile                +27.1 ps at SS, +8.8 ps at FF
 setup and hold, top                 +19.1 ps at SS (an SRAM path, so an estimate),
@@ -352,6 +393,11 @@ pin check                           1,283 of 1,283 west pins matched, DEF and LE
 four-state reset check              passes on the RTL and the synthesized netlists,
                                     in both reset orders
 scan shift                          all 16 top chains and 4 tile chains
+copies abutted through the views    every bus connection, 15 ps of arrival
+                                    difference each way, worst setup +6.3 ps at SS,
+                                    worst hold +84.7 ps at FF
+hand-off SDC                        same WNS, TNS and timed endpoints as the
+                                    constraints, each level and mode
 SLVT share                          0% of 42,108 tile cells, 57,592 top cells and
                                     394,456 in the whole macro
 ==================================  ==================================================
@@ -374,7 +420,9 @@ The following was not checked, or only in part:
   (``g_tile[2].u_colport.queue_head[1]`` to ``wd_in[19]``).
 * The SRAMs have no layout in the macro's GDS, so DRC and LVS did not see
   them. The chip must merge the memories.
-* The timing between abutted copies above is read from the views and was
-  not run through a timer with two copies.
+* The timing between abutted copies rests on the views alone. It assumes
+  that the abutted pins join without wire and that the chip holds the
+  clocks of neighbouring copies within 15 ps. A chip clock with a larger
+  difference is not covered.
 * Margins are small: the flat skew of 110.4 ps at SS leaves 9.6 ps below the
   specification's 120 ps, and hold at FF has 8.8 ps in the tile and flat.

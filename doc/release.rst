@@ -1,6 +1,86 @@
 =====================================
-Nereid-SOVA release 1.0
+Nereid-SOVA releases
 =====================================
+
+Release 1.0.1
+=============
+
+Release 1.0.1 hands off the layouts of release 1.0 with views that chip
+integration can read without this repository's tools. No input of the
+layouts changed. The tile's GDS is byte for byte that of release 1.0, and
+the top's differs only in the standard cells that release 1.0 held twice
+(see below). Timing, power and view figures are those of release 1.0.
+
+It was built by the release run, release-2: from a clean checkout of commit
+ce9762b with an empty build folder, ``make signoff`` (which writes the
+hand-off) and ``make release``. ``make signoff`` took 87 min 19 s and
+``make release`` 35 min 27 s, and both exited 0. Sign-off gave SIGNOFF PASS
+at both levels (tile 27 checks passed, top 29), the release bars passed
+(tile 28, top 30), every project check passed, the two new ones included,
+and ``signoff/pending`` is empty. ``make handoff-test`` and ``make
+copy-timing-test`` then saw every hand-off check and the copy-to-copy check
+fail on their planted faults. The tile's GDS has the sha256 of release-1
+(b33cc3ed...), and the top's, 1af12328..., differs from release-1's
+(b1e21eea...) only in the cells that are now defined once. Both final DEFs
+and netlists have the sha256 of release-1.
+
+Changes in the hand-off
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The SDC of each level and mode is written by the timer from the
+       constraints, on the final netlist with its built clock tree, with
+       every value resolved and each exception's reason listed at its head.
+       The flow SDC is no longer handed off.
+     - The SDC of release 1.0 sourced the flow SDC, which sourced the SDC
+       procedures of the sign-off installation, so the chip team could not
+       read it. A new check (``reports/sdc_check.txt``) times each level
+       and mode from the hand-off folder and the kit alone and must agree
+       with the constraints within 0.1 ps.
+   * - Every structure of the top's GDS is defined once, with the shapes
+       of its source.
+     - The flow's merge joined the tile stream's copy of each standard
+       cell and via with the kit's, so 179 cells held their shapes twice.
+       The GDS check now fails on a repeated structure name and on a kit
+       cell whose shapes differ from the kit's.
+   * - Timing between two abutted copies is a project check,
+       ``make copy-timing``, in ``make checks``.
+     - Release 1.0's copy-to-copy figures (108.1 ps and 103.6 ps) came from
+       a script that was not kept, with ideal clocks and without derates or
+       uncertainty. The check gives 21.3 ps of setup at SS and 99.7 ps of
+       hold at FF, and holds neighbouring copies to 15 ps of clock arrival
+       difference.
+   * - ``make signoff`` runs at eight threads by default, as the release
+       runs did.
+     - At the old default of four it took 4 h 07 min.
+   * - CI starts the top's routed checks as soon as its final data exist,
+       writes the tile's views side by side, and starts the function checks
+       once the flows are done.
+     - CI took 31 minutes on an idle machine (ci-9), and takes 27 min 15 s
+       now (ci-10).
+
+Known defects
+-------------
+
+* The comment in ``rtl/sova_capture.sv`` says that every bus input drives
+  one flop, but ``rel_in_valid`` drives two (``rel_a_valid`` and
+  ``rel_a_keep``). The logic is as intended and signed off. The RTL is
+  locked at release 1.0, so the comment stays until the next RTL patch,
+  which corrects it to name both flops.
+
+Limits of release 1.0.1
+-----------------------
+
+The limits of release 1.0 below still hold, except that the GDS now holds
+each cell once and the hand-off SDC stands alone. The copy-to-copy check
+times the views only, with the abutted pins joined without wire.
+
+Release 1.0
+===========
 
 Release 1.0 is the soft-output Viterbi detector for one quarter of a 200G
 PAM4 lane, hardened on ASAP7 at 1.418 GHz (SS, 0.63 V, 100 C) as an
@@ -19,7 +99,7 @@ The RTL is that of the freeze at commit 5e562c3 with one change, the
 capture change described below.
 
 Contents
-========
+--------
 
 The release is the repository and the hand-off folder
 (``build/handoff/``) that ``make signoff`` wrote in release-1. Every input
@@ -47,7 +127,7 @@ working tree as changed from b78d5fc, because the two sign-off runs of
 (``--record``). No other file differed when the manifest was written.
 
 Changes since top-signoff-8
-===========================
+---------------------------
 
 The last sign-off before this release was top-signoff-8, on the tile of
 tile-signoff-3.
@@ -91,7 +171,7 @@ figures of top-signoff-8 come from hold-1, and those of release-1 from
 ``make nereid_sova-hold-report`` on its routed top.
 
 Verdicts
-========
+--------
 
 ==================  ===================================================
 Check               Verdict in release-1
@@ -117,7 +197,7 @@ which nothing may be open. They also compare every figure with the one
 recorded in ``runs/signoff.csv``.
 
 Figures
-=======
+-------
 
 Setup is at SS and hold at FF, with extracted parasitics, the
 specification's uncertainty and 5% OCV.
@@ -153,7 +233,7 @@ The top's worst setup path at SS runs from
 ``g_tile[2].u_colport.queue_head[1]`` to the collector SRAM's ``wd_in[19]``.
 
 Limits of this release
-======================
+----------------------
 
 * Sign-off's DRC ran the deck on 276 of the top's 1,380 windows and 36 of
   the tile's 110, which it draws. The rest of the layout was not checked

@@ -563,3 +563,25 @@ that the commit then took in.
      - 
      - 
      - 
+   * - release-2
+     - ce9762b
+     - sova_tile
+     - sign-off PASS, release bars PASS, GDS as release-1
+     - +27.1
+     - 0
+     - +8.8 (FF)
+     - 
+     - 0
+     - 6,345
+     - 42,108
+   * - release-2
+     - ce9762b
+     - nereid_sova
+     - sign-off PASS, every project check PASS, hand-off 1.0.1
+     - +19.1
+     - 0
+     - +11.9 (FF)
+     - 
+     - 0
+     - 8,921
+     - 57,592
