@@ -112,10 +112,10 @@ Offset   Name            Access  Reset         Fields
 0x024    LEVELS1         RW      0x6020E0A0    byte k: ``L[4+k]``, previous symbol 1
 0x028    LEVELS2         RW      0x6020E0A0    byte k: ``L[8+k]``, previous symbol 2
 0x02C    LEVELS3         RW      0x6020E0A0    byte k: ``L[12+k]``, previous symbol 3
-0x040    ACCEPTED        RO      0             own blocks accepted
-0x044    DROP_BREAK      RO      0             candidates abandoned by a break or a realigning sync
-0x048    DROP_BUSY       RO      0             candidates abandoned because their pair was busy
-0x04C    REALIGN         RO      0             syncs that started or realigned the grid
+0x040    ACCEPTED        RO      0             own blocks accepted, wraps
+0x044    DROP_BREAK      RO      0             candidates abandoned by a break or a realigning sync, saturates
+0x048    DROP_BUSY       RO      0             candidates abandoned because their pair was busy, saturates
+0x04C    REALIGN         RO      0             syncs that started or realigned the grid, saturates
 =======  ==============  ======  ============  ============================================================
 
 The reset levels are a PAM4 eye without memory at -96, -32, 32 and 96. The
@@ -123,6 +123,30 @@ reset value of ID gives PAIRS = 4. STATUS and the counters come from the core
 through the status handshake and read the last status received. After an APB
 reset they read their reset value until the first status transfer arrives,
 which by our estimate of the handshake takes about 50 ns.
+
+Counters
+--------
+
+The four counters are 32 bits wide and are cleared by the core reset alone.
+ACCEPTED counts modulo 2^32, so firmware takes the acceptance rate from the
+difference of two reads, and the count after 0xFFFFFFFF is 0. The three
+error counters DROP_BREAK, DROP_BUSY and REALIGN saturate. Each stops at
+0xFFFFFFFF and holds there until the next core reset, so a read of
+0xFFFFFFFF means that at least that many events have occurred. Events that
+arrive while a counter holds 0xFFFFFFFF are not counted, and nothing else
+in the design sees them differently. For example, with every candidate
+dropped at COPIES = 4 (0.625 blocks a cycle), DROP_BUSY reaches 0xFFFFFFFF
+about 4.8 s after a core reset and then reads 0xFFFFFFFF until the next one,
+while ACCEPTED goes on wrapping.
+
+A read returns the count that the last status transfer carried, as for
+every status field, so a read during counting returns the count of about
+50 ns earlier and never a partly updated value.
+
+Release 1.0 (and 1.0.1) differs here only. In it all four counters wrap
+modulo 2^32, so after a long fault an error counter can read a small value.
+The pins, the addresses, the reset values, ID and every other register are
+the same in both releases, so ID does not tell them apart.
 
 Errors
 ------
@@ -172,4 +196,8 @@ Tile output: words of two or more       The older block's word goes first. The o
 pairs in one cycle                      cycles.
 Candidate for a pair that accepted a    Abandoned and counted in DROP_BUSY. The rotation still advances.
 block less than 48 cycles before
+Error event while its counter holds     Not counted. The counter reads 0xFFFFFFFF until the next core reset.
+0xFFFFFFFF
+Accepted block while ACCEPTED holds     Counted. ACCEPTED reads 0 after it.
+0xFFFFFFFF
 ======================================  ======================================================================

@@ -20,7 +20,9 @@ RTL and the testbench follow. The ports and registers are listed in the
 interface document (Nereid-SOVA interface).
 
 The RTL is frozen at commit 5e562c3. A change to it since then needs a reason
-from a report, a review or a failing test. One change has been made since:
+from a report, a review or a failing test. Two changes have been made since,
+the second as an ECO on the routed layout of release 1.0 (Nereid-SOVA
+release 1.1 ECO):
 
 ==========================================  ==========================================
 Change                                      Reason
@@ -30,6 +32,12 @@ word behind stage A, with a registered      by 3.8 ps from ``rel_in_valid`` to s
 copy of ``rel_in_valid``, instead of in     The valid port drove 640 gates inside its
 front of it. Nothing changes at the pins.   250 ps budget, and the hold repair put its
                                             buffers behind those gates.
+Release 1.1: DROP_BREAK, DROP_BUSY and      Firmware judges a lane's health by these
+REALIGN saturate at 0xFFFFFFFF until a      counters, and a wrapped count reads as a
+core reset; ACCEPTED still wraps. Nothing   healthy lane. With every candidate dropped
+else changes at the pins or in any other    at COPIES = 4, DROP_BUSY wrapped in 4.8 s.
+register. The comment on the fanout of
+``rel_in_valid`` is corrected with it.
 ==========================================  ==========================================
 
 The release run release-1 judged the changed RTL at both levels: bench,
@@ -464,7 +472,12 @@ DROP_BUSY         candidates abandoned because their pair was busy
 REALIGN           syncs that started or realigned the grid
 ================  ==============================================================
 
-Counters are 32 bits, wrap, and clear with the core reset.
+Counters are 32 bits and clear with the core reset. ACCEPTED wraps, because
+firmware takes rates from its differences. From release 1.1 the three error
+counters stop at 0xFFFFFFFF until the next core reset, so that a long fault
+can never read as a small count. Each counter is kept as four 8-bit parts,
+and an error counter takes no event once its three lower full flags are set
+and its top part reads 0xFF.
 
 Resets
 ======
