@@ -22,14 +22,14 @@ EQCHECK_SCAN_ENABLE ?= scan_en
 define eqcheck_prepare
 	rm -rf $(2)
 	mkdir -p $(2)/in
-	$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$($(1)_EQ_LIBS)) $($(1)_EQ_REF_ARGS) $(3) \
+	$(SYNTH_TOOL) ref --top $($(1)_EQ_TOP) $(addprefix --lib ,$($(1)_EQ_LIBS)) $($(1)_EQ_REF_ARGS) $(3) \
 	  -o $(2)/in/ref.v --findings $(2)/in/findings.txt $($(1)_RTL) > $(2)/ref.log 2>&1
 	cp -r $(BUILD)/$(1)/stages $(2)/in/stages
 	printf '%s\n' "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	  "  - ['in/net.v', 'in/ref.v.boxes']" \
-	  "verilog_design1_top: '$(1)'" \
-	  "verilog_design2_top: '$(1)'" \
+	  "verilog_design1_top: '$($(1)_EQ_TOP)'" \
+	  "verilog_design2_top: '$($(1)_EQ_TOP)'" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$($(1)_EQ_LIBS),'$(lib)'))]" \
 	  "mode: replace" \
 	  "coarse_cells: true" \
@@ -47,6 +47,7 @@ comma := ,
 space := $(empty) $(empty)
 
 define eqcheck_level
+$(1)_EQ_TOP ?= $(1)
 $(1)_EQ_CLOCKS ?= clk
 $(1)_EQ_LIBS ?= $$(EQCHECK_LIBS)
 $(1)_EQ_FINAL_EDIT ?= true
@@ -93,5 +94,14 @@ nereid_sova_EQ_JOB = "control_rule: off"
 # inputs on the scan_in ports, as the RTL has them, and the scan outputs are
 # off both sides. The scan shift simulation checks the chains.
 
+# The release 1.1 ECO (eco/eco1.mk) is the top, with the patched RTL, its
+# synthesized netlist and stages, and the ECO's final netlist in build/eco1/
+eco1_EQ_TOP = nereid_sova
+eco1_RTL = $(ECO1_RTL)
+eco1_EQ_REF_ARGS = $(nereid_sova_EQ_REF_ARGS)
+eco1_EQ_LIBS = $(nereid_sova_EQ_LIBS)
+eco1_EQ_CLOCKS = $(nereid_sova_EQ_CLOCKS)
+eco1_EQ_JOB = $(nereid_sova_EQ_JOB)
+
 EQUIV_LEVELS = sova_tile nereid_sova
-$(foreach level,$(EQUIV_LEVELS),$(eval $(call eqcheck_level,$(level))))
+$(foreach level,$(EQUIV_LEVELS) eco1,$(eval $(call eqcheck_level,$(level))))
