@@ -213,6 +213,39 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call views_level,$(level))))
 include $(filter-out %/config.mk,$(wildcard $(addsuffix /*.mk,$(addprefix flow/,$(FLOW_LEVELS)))))
 
+# Data of the release
+# Release 1.1 is release 1.0's tile and the ECO of its top (eco/eco1.mk).
+# The hand-off and the checks on final data read each level from here.
+# RELEASE_TOP=base gives release 1.0's top.
+RELEASE_TOP ?= eco1
+release_dir_sova_tile = $(BUILD)/sova_tile
+release_signoff_sova_tile = sova_tile
+release_views_sova_tile = $(sova_tile_VIEWS)
+release_results_sova_tile = $(sova_tile_RESULTS)
+release_synth_sova_tile = $(BUILD)/sova_tile/synth.v
+release_targets_sova_tile = sova_tile-final sova_tile-views
+ifeq ($(RELEASE_TOP),eco1)
+release_dir_nereid_sova = $(BUILD)/eco1
+release_signoff_nereid_sova = nereid_sova_eco1
+release_views_nereid_sova = $(BUILD)/eco1/views
+release_results_nereid_sova = $(nereid_sova_WORK)/results/asap7/nereid_sova/eco1
+release_synth_nereid_sova = $(BUILD)/eco1/synth.v
+release_targets_nereid_sova = eco1-final eco1-views
+RELEASE_RTL = $(BUILD)/eco1/src/rtl/sova_pkg.sv \
+  $(filter-out $(BUILD)/eco1/src/rtl/sova_pkg.sv,$(patsubst rtl/%,$(BUILD)/eco1/src/rtl/%,$(sort $(wildcard rtl/*.sv))))
+else ifeq ($(RELEASE_TOP),base)
+release_dir_nereid_sova = $(BUILD)/nereid_sova
+release_signoff_nereid_sova = nereid_sova
+release_views_nereid_sova = $(nereid_sova_VIEWS)
+release_results_nereid_sova = $(nereid_sova_RESULTS)
+release_synth_nereid_sova = $(BUILD)/nereid_sova/synth.v
+release_targets_nereid_sova = nereid_sova-final nereid_sova-views
+RELEASE_RTL = $(RTL_FILES)
+else
+$(error RELEASE_TOP is eco1 or base, not $(RELEASE_TOP))
+endif
+release_view_files = $(release_views_$(1))/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(release_views_$(1))/$(1)_$(corner).lib)
+
 # Pictures for the documents, scaled down from the flow's pictures
 PICTURE_WIDTH = 600
 doc/images/%_place.png: $(BUILD)/%/place.png
@@ -228,7 +261,8 @@ pictures: $(foreach level,$(FLOW_LEVELS),doc/images/$(level)_place.png doc/image
 
 # Continuous integration
 # Function at both levels with coverage and mutants, then each level taken
-# through detailed routing at full size. The placed levels are held to
+# through detailed routing at full size, and the release 1.1 ECO on the
+# routed top. The placed levels are held to
 # their constraints and floorplan targets, and the routed ones to sign-off's
 # constraint, macro, supply, routing and slack checks, which fail on any
 # miss that signoff/pending does not list. The last netlists are then
@@ -301,9 +335,11 @@ layout-check:
 	$(MAKE) --no-print-directory nereid_sova-final || status=1; \
 	$(call ci_job,function-check,function) & function=$$!; \
 	$(call ci_job,nereid_sova-check-final nereid_sova-equiv nereid_sova-equiv-test,top_equiv) & top_equiv=$$!; \
+	$(call ci_job,eco1-ci,eco1) & eco1=$$!; \
 	signoff run signoff/nereid_sova.toml --only $(ROUTE_CHECKS) -j $(CI_TOP_SIGNOFF_THREADS) \
 	  --out $(CI_OUT)/nereid_sova-route || status=1; \
 	$(call ci_wait,top_equiv); $(call ci_wait,top_early); $(call ci_wait,tile); $(call ci_wait,function); \
+	$(call ci_wait,eco1); \
 	exit $$status
 
 ci: tools-check
@@ -315,12 +351,14 @@ ci: tools-check
 	exit $$status
 
 # Sign-off from a clean checkout
-# Every level is built to GDS and judged by a whole sign-off run. The top's
-# flow reads only the tile's views and GDS, so it runs beside the tile's
-# sign-off, and the top's sign-off, which reads the tile's, comes after
-# both. Then the project's own checks run on the final data, side by side,
-# and the hand-off views are collected. Every step runs even when one before
-# it failed, and the target fails if any did.
+# Every level of release 1.0 is built to GDS and judged by a whole sign-off
+# run, and then the ECO of release 1.1 on its top. The top's flow reads only
+# the tile's views and GDS, so it runs beside the tile's sign-off, and the
+# ECO is built beside the sign-off of the top it starts from. One sign-off
+# of a top runs at a time, since each takes most of the memory. Then the
+# project's own checks run on the release's final data, side by side, and
+# the hand-off views are collected. Every step runs even when one before it
+# failed, and the target fails if any did.
 SIGNOFF_THREADS ?= 8
 CHECK_JOBS ?= 7
 
@@ -332,19 +370,24 @@ signoff:
 	signoff run signoff/sova_tile.toml -j $(SIGNOFF_THREADS) --record > $(BUILD)/signoff_sova_tile.log 2>&1 & tile=$$!; \
 	$(MAKE) nereid_sova-final nereid_sova-views || status=1; \
 	wait $$tile || status=1; cat $(BUILD)/signoff_sova_tile.log; \
-	signoff run signoff/nereid_sova.toml -j $(SIGNOFF_THREADS) --record || status=1; \
+	signoff run signoff/nereid_sova.toml -j $(SIGNOFF_THREADS) --record > $(BUILD)/signoff_nereid_sova.log 2>&1 & top=$$!; \
+	$(MAKE) eco1-final eco1-views eco1-checks || status=1; \
+	wait $$top || status=1; cat $(BUILD)/signoff_nereid_sova.log; \
+	signoff run signoff/nereid_sova_eco1.toml -j $(SIGNOFF_THREADS) --record || status=1; \
 	$(MAKE) -k -j $(CHECK_JOBS) checks CHECKS_FROM=final || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
-# The release bars at both levels, side by side, each in a folder of its
-# own, so the recorded sign-off runs stay as they are
+# The release bars of the release's levels, the tile and the ECO, side by
+# side, each in a folder of its own, so the recorded sign-off runs stay as
+# they are
 release:
 	@mkdir -p $(BUILD)/release
 	@status=0; \
 	signoff run signoff/sova_tile.toml --release -j $(SIGNOFF_THREADS) --out $(BUILD)/release/sova_tile \
 	  > $(BUILD)/release/sova_tile.log 2>&1 & tile=$$!; \
-	signoff run signoff/nereid_sova.toml --release -j $(SIGNOFF_THREADS) --out $(BUILD)/release/nereid_sova || status=1; \
+	signoff run signoff/$(release_signoff_nereid_sova).toml --release -j $(SIGNOFF_THREADS) \
+	  --out $(BUILD)/release/$(release_signoff_nereid_sova) || status=1; \
 	wait $$tile || status=1; cat $(BUILD)/release/sova_tile.log; \
 	exit $$status
 
@@ -369,16 +412,16 @@ handoff_supply_nereid_sova = M8 M9
 handoff_obs_nereid_sova = M1 M2 M3 M4 M5 M6 M7 M8 M9
 handoff_children_nereid_sova = --child sova_tile=$(BUILD)/sova_tile/final.gds $(addprefix --abstract ,$(HANDOFF_SRAMS))
 
-lef_check = $(PYTHON) scripts/lef_check.py --def $(BUILD)/$(1)/final.def --lef $(2) --macro $(1) \
+lef_check = $(PYTHON) scripts/lef_check.py --def $(release_dir_$(1))/final.def --lef $(2) --macro $(1) \
   --supply-layers $(handoff_supply_$(1)) --obs-layers $(handoff_obs_$(1))
-gds_check = $(PYTHON) scripts/gds_check.py --gds $(2) --def $(BUILD)/$(1)/final.def $(handoff_children_$(1)) \
+gds_check = $(PYTHON) scripts/gds_check.py --gds $(2) --def $(release_dir_$(1))/final.def $(handoff_children_$(1)) \
   --kit $(KIT_GDS)
 
 # source:target pairs of one level
-handoff_files = $(BUILD)/$(1)/final.gds:$(1).gds $(BUILD)/$(1)/final.v:$(1).v \
-  $(foreach file,$($(1)_VIEW_FILES),$(file):$(notdir $(file))) \
-  $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/sdc/$(1).$(mode).sdc:$(1).$(mode).sdc) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/signoff/$(1)/parasitics/$(corner).spef:$(1)_$(corner).spef) \
+handoff_files = $(release_dir_$(1))/final.gds:$(1).gds $(release_dir_$(1))/final.v:$(1).v \
+  $(foreach file,$(call release_view_files,$(1)),$(file):$(notdir $(file))) \
+  $(foreach mode,$(HANDOFF_MODES),$(release_dir_$(1))/sdc/$(1).$(mode).sdc:$(1).$(mode).sdc) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/signoff/$(release_signoff_$(1))/parasitics/$(corner).spef:$(1)_$(corner).spef) \
   $(foreach corner,$(VIEW_CORNERS),$(foreach kind,csv log,\
     $(CHECKS)/liberty/$(1)_$(corner).$(kind):reports/liberty_$(corner).$(kind)))
 
@@ -393,12 +436,12 @@ handoff_level = mkdir -p $(HANDOFF)/$(1)/reports; \
   $(call handoff_step,$(call gds_check,$(1),$(HANDOFF)/$(1)/$(1).gds),$(HANDOFF)/$(1)/reports/gds_check.txt)
 
 .PHONY: handoff
-handoff: sova_tile-final sova_tile-views nereid_sova-final nereid_sova-views
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(release_targets_$(level)))
 	rm -rf $(HANDOFF)
 	@status=0; \
 	$(MAKE) --no-print-directory -j $(CHECK_JOBS) handoff-sdc-files || status=1; \
 	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level));) \
-	$(call handoff_step,$(PYTHON) scripts/pin_check.py --def $(BUILD)/nereid_sova/final.def \
+	$(call handoff_step,$(PYTHON) scripts/pin_check.py --def $(release_dir_nereid_sova)/final.def \
 	  --lef $(HANDOFF)/nereid_sova/nereid_sova.lef,$(HANDOFF)/nereid_sova/reports/pin_check.txt); \
 	$(call handoff_step,$(PYTHON) scripts/scan_chains.py --tile $(HANDOFF)/sova_tile/sova_tile.v \
 	  --top $(HANDOFF)/nereid_sova/nereid_sova.v --expect $(HANDOFF)/nereid_sova/reports/scan_chains.hex,\
@@ -406,7 +449,7 @@ handoff: sova_tile-final sova_tile-views nereid_sova-final nereid_sova-views
 	$(call handoff_step,$(MAKE) --no-print-directory -j $(CHECK_JOBS) handoff-sdc-check,\
 	  $(HANDOFF)/nereid_sova/reports/sdc_check.txt); \
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --build $(BUILD) \
-	  $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$($(level)_RESULTS)) \
+	  $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(release_results_$(level))) \
 	  --modes $(HANDOFF_MODES) --pin-level nereid_sova --kit $(HANDOFF_KIT) --kit-file $(HANDOFF_KIT_FILES) \
 	  || status=1; \
 	exit $$status
@@ -426,8 +469,8 @@ handoff_run_level = $(firstword $(subst ., ,$(1)))
 handoff_run_mode = $(lastword $(subst ., ,$(1)))
 
 # Netlist, parasitics and child views of a level, from the build or the hand-off folder
-handoff_sdc_build = HANDOFF_SDC_NETLIST=$(abspath $(BUILD)/$(1)/final.v) \
-  HANDOFF_SDC_SPEFS="$(foreach corner,$(HANDOFF_SDC_CORNERS),$(corner) $(abspath $(BUILD)/signoff/$(1)/parasitics/$(corner).spef))" \
+handoff_sdc_build = HANDOFF_SDC_NETLIST=$(abspath $(release_dir_$(1))/final.v) \
+  HANDOFF_SDC_SPEFS="$(foreach corner,$(HANDOFF_SDC_CORNERS),$(corner) $(abspath $(BUILD)/signoff/$(release_signoff_$(1))/parasitics/$(corner).spef))" \
   $(foreach child,$(handoff_child_$(1)),HANDOFF_SDC_CHILD_LIBS="$(foreach corner,$(HANDOFF_SDC_CORNERS),\
     $(corner) $(abspath $($(child)_VIEWS)/$(child)_$(handoff_view_$(corner)).lib))")
 handoff_sdc_folder = HANDOFF_SDC_NETLIST=$(abspath $(2)/$(1)/$(1).v) \
@@ -442,18 +485,18 @@ handoff_sdc_session = $(call check_session,$(1),$(STA_EXE)) RUN_SCRIPT=$(CURDIR)
   HANDOFF_SDC_FILE=$(abspath $(5)) $(6) $(if $(filter write,$(3)),HANDOFF_SDC_OUT,HANDOFF_SDC_REPORT)=$(abspath $(7))
 
 define handoff_sdc_level
-$$(BUILD)/$(1)/sdc/$(1).%.sdc: $$(BUILD)/$(1)/final.v constraints/$(1).%.sdc constraints/$(1).flow.sdc \
-  scripts/handoff_sdc.tcl $$(foreach corner,$$(HANDOFF_SDC_CORNERS),$$(BUILD)/signoff/$(1)/parasitics/$$(corner).spef) \
+$$(release_dir_$(1))/sdc/$(1).%.sdc: $$(release_dir_$(1))/final.v constraints/$(1).%.sdc constraints/$(1).flow.sdc \
+  scripts/handoff_sdc.tcl $$(foreach corner,$$(HANDOFF_SDC_CORNERS),$$(BUILD)/signoff/$$(release_signoff_$(1))/parasitics/$$(corner).spef) \
   $$(foreach child,$$(handoff_child_$(1)),$$(foreach corner,$$(HANDOFF_SDC_CORNERS),\
     $$($$(child)_VIEWS)/$$(child)_$$(handoff_view_$$(corner)).lib))
 	@mkdir -p $$(dir $$@)
 	$$(call handoff_sdc_session,$(1),$$*,write,constraints,constraints/$(1).$$*.sdc,$$(call handoff_sdc_build,$(1)),$$@) \
-	  > $$(BUILD)/$(1)/sdc/$(1).$$*.log 2>&1 || (tail -20 $$(BUILD)/$(1)/sdc/$(1).$$*.log; exit 1)
+	  > $$(release_dir_$(1))/sdc/$(1).$$*.log 2>&1 || (tail -20 $$(release_dir_$(1))/sdc/$(1).$$*.log; exit 1)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_sdc_level,$(level))))
 
 .PHONY: handoff-sdc-files handoff-sdc-check handoff-sdc-test
-handoff-sdc-files: $(foreach run,$(HANDOFF_SDC_RUNS),$(BUILD)/$(call handoff_run_level,$(run))/sdc/$(run).sdc)
+handoff-sdc-files: $(foreach run,$(HANDOFF_SDC_RUNS),$(release_dir_$(call handoff_run_level,$(run)))/sdc/$(run).sdc)
 
 HANDOFF_SDC_CHECK = $(BUILD)/handoff-sdc-check
 handoff_sdc_time = $(call handoff_sdc_session,$(call handoff_run_level,$(1)),$(call handoff_run_mode,$(1)),time,$(2),$(3),\
@@ -499,7 +542,7 @@ handoff-test: handoff-lef-test handoff-gds-test handoff-manifest-test handoff-sd
 
 # The LEF check must fail on a copy with one pin on another layer, VDD off
 # M8 and M9, and no obstruction on M7
-handoff-lef-test: $(nereid_sova_VIEWS)/nereid_sova.lef $(BUILD)/nereid_sova/final.def
+handoff-lef-test: $(release_views_nereid_sova)/nereid_sova.lef $(release_dir_nereid_sova)/final.def
 	@mkdir -p $(HANDOFF_TEST)
 	$(PYTHON) scripts/handoff_plant.py lef $< $(HANDOFF_TEST)/nereid_sova.lef --pin apb_sel \
 	  --supply VDD --supply-layers M8 M9 --obs-layer M7
@@ -512,7 +555,7 @@ handoff-lef-test: $(nereid_sova_VIEWS)/nereid_sova.lef $(BUILD)/nereid_sova/fina
 # The GDS check must fail when the tile's cell is left as an empty reference,
 # when one structure is written twice in the stream, and when a kit cell
 # holds its shapes twice
-handoff-gds-test: $(BUILD)/nereid_sova/final.gds $(BUILD)/sova_tile/final.gds
+handoff-gds-test: $(release_dir_nereid_sova)/final.gds $(BUILD)/sova_tile/final.gds
 	@mkdir -p $(HANDOFF_TEST)
 	$(PYTHON) scripts/handoff_plant.py gds-empty-cell $< $(HANDOFF_TEST)/nereid_sova.gds --cell sova_tile
 	! $(call gds_check,nereid_sova,$(HANDOFF_TEST)/nereid_sova.gds) > $(HANDOFF_TEST)/gds_check.txt 2>&1
@@ -544,7 +587,7 @@ handoff-manifest-test:
 	cp $(HANDOFF)/nereid_sova/nereid_sova.lef $(HANDOFF_TEST)/handoff/nereid_sova/
 	touch -d '2000-01-01' $(HANDOFF_TEST)/handoff/nereid_sova/nereid_sova.lef
 	! $(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF_TEST)/handoff --build $(BUILD) \
-	  $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$($(level)_RESULTS)) \
+	  $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(release_results_$(level))) \
 	  --modes $(HANDOFF_MODES) --pin-level nereid_sova --kit $(HANDOFF_KIT) --kit-file $(HANDOFF_KIT_FILES) \
 	  > $(HANDOFF_TEST)/manifest.txt 2>&1
 	grep '^FAIL hand-off files: .*missing: sova_tile/sova_tile_SS.spef' $(HANDOFF_TEST)/manifest.txt
@@ -553,3 +596,6 @@ handoff-manifest-test:
 
 # The project's own checks
 -include scripts/checks.mk
+
+# Release 1.1 ECO
+include eco/eco1.mk

@@ -305,33 +305,76 @@ def main():
     if strays:
         fail(f"{len(strays)} changed sinks outside the expected ones: {strays[:8]}")
 
-    # Layout nets by their patterns, driven by a cell or an input port. A
+    # Layout nets that stay, whatever the patch reuses: all that feed an
+    # unchanged register, macro, clock gate or output
+    changed_set = set(changed)
+
+    def live_from(stack):
+        live = set()
+        while stack:
+            net = stack.pop()
+            if net in live:
+                continue
+            live.add(net)
+            if net in layout.driver:
+                name, pin = layout.driver[net]
+                if layout.combinational(name):
+                    stack.extend(input_net for input_pin, input_net in layout.input_pins(name))
+        return live
+
+    stack = []
+    for name, (cell, connections) in layout.instances.items():
+        if not layout.combinational(name):
+            stack.extend(net for pin, net in layout.input_pins(name) if f"{name}/{pin}" not in changed_set)
+    stack.extend(port for port, kind in layout.ports.items() if kind == "output")
+    live = live_from(stack)
+
+    # Those nets by their patterns, driven by a cell or an input port. A
     # constant pattern is never taken, since a rare value could hide there.
-    layout_by_value = {}
+    # Where buffering has split a signal into several nets, each is a
+    # candidate, and the layout script takes the one nearest to the cells
+    # that read it, since a branch elsewhere on the die would add a long wire.
+    old_cone = set()
+    stack = [layout_sinks[sink] for sink in changed]
+    while stack:
+        net = stack.pop()
+        if net in old_cone:
+            continue
+        old_cone.add(net)
+        if net in layout.driver and layout.combinational(layout.driver[net][0]):
+            stack.extend(input_net for pin, input_net in layout.input_pins(layout.driver[net][0]))
+    layout_by_value = defaultdict(list)
     for net, value in layout_values.items():
-        if value in (0, MASK):
+        if value in (0, MASK) or (net not in live and net not in old_cone):
             continue
         if net in layout.driver or layout.ports.get(net) == "input":
-            layout_by_value.setdefault(value, net)
+            layout_by_value[value].append(net)
 
-    def layout_source(net):
-        value = new_values[net]
-        if value in layout_by_value:
-            return layout_by_value[value]
-        return None
+    # A net of the old logic of the changed registers that nothing else
+    # needs is taken alone, since it lies among them and keeps the old cells
+    # that compute it. A net that stays anyway competes with the others.
+    for value, nets in layout_by_value.items():
+        own = [net for net in nets if net in old_cone and net not in live]
+        if own:
+            layout_by_value[value] = own[:1]
+        else:
+            layout_by_value[value] = [net for net in nets if net in live]
 
     # Cones of the changed sinks
     added = {}
     new_nets = {}
     sources = {}
+    source_names = {}
     stack = [new_sinks[sink] for sink in changed]
     while stack:
         net = stack.pop()
         if net in sources or net in new_nets:
             continue
-        found = layout_source(net)
-        if found is not None:
-            sources[net] = found
+        value = new_values[net]
+        if value in layout_by_value:
+            if value not in source_names:
+                source_names[value] = f"{arguments.prefix}_source_{len(source_names)}"
+            sources[net] = value
             continue
         if net not in new.driver:
             fail(f"new net {net} has no driver and no match in the layout")
@@ -348,23 +391,8 @@ def main():
                 stack.append(input_net)
 
     # Layout cells left without a load once the changed sinks are reconnected
-    changed_set = set(changed)
-    live = set()
-    stack = []
-    for name, (cell, connections) in layout.instances.items():
-        if not layout.combinational(name):
-            stack.extend(net for pin, net in layout.input_pins(name) if f"{name}/{pin}" not in changed_set)
-    stack.extend(port for port, kind in layout.ports.items() if kind == "output")
-    stack.extend(sources.values())
-    while stack:
-        net = stack.pop()
-        if net in live:
-            continue
-        live.add(net)
-        if net in layout.driver:
-            name, pin = layout.driver[net]
-            if layout.combinational(name):
-                stack.extend(input_net for input_pin, input_net in layout.input_pins(name))
+    live = live_from(list(live) + [layout_by_value[value][0] for value in source_names
+                                   if layout_by_value[value][0] in old_cone])
     removed = []
     for name, (cell, connections) in layout.instances.items():
         if not layout.combinational(name):
@@ -377,7 +405,7 @@ def main():
 
     # Nets whose pins change: new nets, layout nets that gain a load, lose
     # one to a reconnected sink or a removed cell, or lose their driver
-    touched = set(sources.values())
+    touched = set(layout_by_value[value][0] for value in source_names)
     for sink in changed:
         touched.add(layout_sinks[sink])
     for name in removed:
@@ -409,7 +437,8 @@ def main():
         report.write(f"nets added            {len(new_nets)}\n")
         report.write(f"nets removed          {len(dead_nets)}\n")
         report.write(f"layout nets touched   {len(kept_touched)}\n")
-        report.write(f"layout nets reused    {len(set(sources.values()))}\n")
+        report.write(f"layout nets reused    {len(source_names)}\n")
+        report.write(f"candidate nets        {sum(len(layout_by_value[value]) for value in source_names)}\n")
         for title, table in (("added", counts(added, new)), ("removed", counts(removed, layout))):
             report.write(f"\n{title} by cell\n")
             for cell in sorted(table):
@@ -425,7 +454,7 @@ def main():
     def reference(net):
         if net in new_nets:
             return new_nets[net]
-        return sources[net]
+        return source_names[sources[net]]
 
     def braced(word):
         return "{" + word + "}"
@@ -446,6 +475,12 @@ def main():
         for sink in changed:
             name, pin = sink.rsplit("/", 1)
             patch.write(f"  {{{braced(name)} {pin} {braced(reference(new_sinks[sink]))}}}\n")
+        patch.write("}\n")
+        patch.write("set eco_sources {\n")
+        for value, name in source_names.items():
+            nets = layout_by_value[value]
+            own = [net for net in nets if net in old_cone]
+            patch.write(f"  {{{name} {{{' '.join(braced(net) for net in nets)}}} {braced(own[0] if own else '')}}}\n")
         patch.write("}\n")
         patch.write("set eco_removed {\n")
         patch.writelines(f"  {braced(name)}\n" for name in removed)

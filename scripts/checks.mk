@@ -3,7 +3,8 @@
 # CHECKS_FROM=placed (the default) reads the placed levels, with parasitics
 # estimated from placement and ideal clocks, and the synthesized netlists
 # where a check wants netlists from before placement. CHECKS_FROM=final
-# reads the flow's final netlists and the parasitics that signoff extracted.
+# reads the release's final netlists and the parasitics that signoff
+# extracted (the Makefile's release data: release 1.1's top is the ECO).
 # Every check prints a PASS or FAIL line an item and fails on any FAIL;
 # make -k checks runs them all.
 
@@ -54,13 +55,15 @@ FORCE:
 
 # The level netlists and parasitics that the checks read
 ifeq ($(CHECKS_FROM),final)
-check_netlist = $(BUILD)/signoff/$(1)/layout/final.v
+check_netlist = $(BUILD)/signoff/$(release_signoff_$(1))/layout/final.v
 final_spef_slow = SS
 final_spef_typical = TT
 final_spef_fast = FF
-check_spef = $(BUILD)/signoff/$(1)/parasitics/$(final_spef_$(2)).spef
-check_def = $(BUILD)/$(1)/final.def
-check_cells_netlist = $(BUILD)/$(1)/final.v
+check_spef = $(BUILD)/signoff/$(release_signoff_$(1))/parasitics/$(final_spef_$(2)).spef
+check_def = $(release_dir_$(1))/final.def
+check_cells_netlist = $(release_dir_$(1))/final.v
+check_rtl = $(RELEASE_RTL)
+check_synth = $(release_synth_$(1))
 CHECK_PARASITICS = final netlists with extracted parasitics
 CHECK_CLOCKS = propagated
 else ifeq ($(CHECKS_FROM),placed)
@@ -68,6 +71,8 @@ check_netlist = $(CHECKS)/$(1)/placed/$(1).v
 check_spef = $(CHECKS)/$(1)/placed/$(1)_$(2).spef
 check_def = $(BUILD)/$(1)/3_place.def
 check_cells_netlist = $(BUILD)/$(1)/synth.v
+check_rtl = $(RTL_FILES)
+check_synth = $(BUILD)/$(1)/synth.v
 CHECK_PARASITICS = placed netlists with parasitics estimated from placement
 CHECK_CLOCKS = ideal
 else
@@ -179,7 +184,7 @@ vt-share-test: $(foreach level,$(CHECK_LEVELS),$(call check_cells_netlist,$(leve
 
 # Abutment pins
 PIN_DEF ?= $(call check_def,nereid_sova)
-PIN_LEF ?= $(nereid_sova_VIEWS)/nereid_sova.lef
+PIN_LEF ?= $(release_views_nereid_sova)/nereid_sova.lef
 
 .PHONY: pincheck pincheck-test
 pincheck: $(PIN_DEF) $(PIN_LEF)
@@ -206,8 +211,8 @@ $(CELL_MODELS): scripts/cell_models.py
 # Both resets at their minimum lengths release the core first; holding
 # rst_n for 80 cycles releases the APB side first. The specification
 # allows either order.
-XCHECK_FILES = $(RTL_FILES) $(SRAM_MODELS) tb/xcheck_tile_monitor.sv tb/xcheck_tb.sv
-XCHECK_NETLIST_FILES = $(BUILD)/nereid_sova/synth.v $(BUILD)/sova_tile/synth.v $(SRAM_MODELS) \
+XCHECK_FILES = $(check_rtl) $(SRAM_MODELS) tb/xcheck_tile_monitor.sv tb/xcheck_tb.sv
+XCHECK_NETLIST_FILES = $(call check_synth,nereid_sova) $(call check_synth,sova_tile) $(SRAM_MODELS) \
   tb/xcheck_tile_monitor.sv tb/xcheck_tb.sv
 XCHECK_ORDERS = core_first apb_first
 xcheck_order_core_first = +core_reset_cycles=8
@@ -229,8 +234,8 @@ xcheck: $(XCHECK_FILES) $(XCHECK_NETLIST_FILES) $(CELL_MODELS)
 # The check must fail on RTL whose bus stage leaves rel_out_valid out of the reset
 xcheck-test: $(XCHECK_FILES) $(CELL_MODELS) scripts/plant.py
 	@mkdir -p $(CHECKS)/xcheck-test
-	$(PYTHON) scripts/plant.py reset-removed rtl/sova_capture.sv $(CHECKS)/xcheck-test/sova_capture.sv
-	! $(call sim_rtl,xcheck_tb,$(patsubst rtl/sova_capture.sv,$(CHECKS)/xcheck-test/sova_capture.sv,$(XCHECK_FILES)),\
+	$(PYTHON) scripts/plant.py reset-removed $(filter %/sova_capture.sv,$(check_rtl)) $(CHECKS)/xcheck-test/sova_capture.sv
+	! $(call sim_rtl,xcheck_tb,$(patsubst %/sova_capture.sv,$(CHECKS)/xcheck-test/sova_capture.sv,$(XCHECK_FILES)),\
 	  $(CELL_MODELS)) > $(CHECKS)/xcheck-test/rtl.log 2>&1
 	grep '^FAIL rel_out_valid' $(CHECKS)/xcheck-test/rtl.log
 	@echo "four-state check failed on the reset-less valid, as it must"
@@ -287,8 +292,8 @@ LIBERTY_CORNERS = slow typical fast
 liberty_spef_slow = SS
 liberty_spef_typical = TT
 liberty_spef_fast = FF
-LIBERTY_SIGNOFF_sova_tile ?= $(BUILD)/signoff/sova_tile
-LIBERTY_SIGNOFF_nereid_sova ?= $(BUILD)/signoff/nereid_sova
+LIBERTY_SIGNOFF_sova_tile ?= $(BUILD)/signoff/$(release_signoff_sova_tile)
+LIBERTY_SIGNOFF_nereid_sova ?= $(BUILD)/signoff/$(release_signoff_nereid_sova)
 LIBERTY_PLANT_PIN ?= col_rd_valid
 
 liberty_session = $(call check_session,$(1),$(STA_EXE)) RUN_SCRIPT=$(CURDIR)/scripts/liberty_check.tcl \
@@ -297,7 +302,7 @@ liberty_session = $(call check_session,$(1),$(STA_EXE)) RUN_SCRIPT=$(CURDIR)/scr
   LIBERTY_SPEF=$(abspath $(LIBERTY_SIGNOFF_$(1))/parasitics/$(liberty_spef_$(2)).spef) \
   LIBERTY_SDC=$(abspath $($(1)_SDC)) LIBERTY_REPORT=$(abspath $(4))
 
-liberty_view = $($(1)_VIEWS)/$(1)_$(2).lib
+liberty_view = $(release_views_$(1))/$(1)_$(2).lib
 
 LIBERTY_RUNS = $(foreach level,$(LIBERTY_LEVELS),$(foreach corner,$(LIBERTY_CORNERS),$(level)_$(corner)))
 liberty_corner = $(lastword $(subst _, ,$(1)))
