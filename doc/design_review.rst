@@ -3,7 +3,10 @@ Nereid-SOVA design review
 =====================================
 
 The plan was reviewed against the requirements before design work, and a
-second set of cases was worked through the plan later. Each row gives the
+second set of cases was worked through the plan later. The saturating
+counters of release 1.1, an interface change after freeze, had a review of
+their own, from the requirements, the changed interface page and the ECO
+plan alone. Each row gives the
 failing case, its severity, the fix that the specification now holds, and the
 bench run or script that covers it. Bench runs are named by their
 ``+case=`` plusarg.
@@ -144,3 +147,105 @@ Second review
      - medium
      - Samples and levels are two's complement, with a 9-bit difference.
      - ``saturation``
+
+Release 1.1 review
+==================
+
+The review read the requirements, the interface page with the new Counters
+section and the ECO plan (Nereid-SOVA release 1.1 ECO), and nothing else.
+``counter_end`` is the patched bench's case that runs the counters over
+their end (``make eco1-counter-end``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - Blocking an event needs eleven register bits at 1 (2^-11 under even
+       patterns), so the pattern comparison could see the new enable equal
+       to the old event net, reuse it, and leave part 0 of each counter
+       wrapping without a changed input.
+     - high
+     - The patterns were already biased, a quarter of them at 15/16 ones,
+       which the plan did not say. It now does, and every changed input must
+       belong to the error counters. A miss or a wrong reuse fails the
+       equivalence proofs, and then the ECO does not stand.
+     - difference report (105 inputs), ``eco1-equiv``, signoff ``equiv`` and
+       ``rtl``
+   * - R3-2
+     - 2^32 events take seconds, the counters are read-only, and no way to
+       preload a count was given, so no testbench could reach the saturation
+       and a mutant that removes it would survive.
+     - high
+     - The specification names the counter parts and flags and how a bench
+       loads them. The patched bench preloads them in ``counter_end``, which
+       runs outside signoff's bench, since that bench may not reach inside
+       the design. Signoff's mutants therefore can't catch a mutant that
+       removes the saturation.
+     - ``counter_end``, failing on release 1.0's RTL
+       (``eco1-counter-end-test``)
+   * - R3-3
+     - The plan did not say which register inputs are compared. The scan
+       inputs exist only in the layout, and reconnecting them from the new
+       netlist would cut the chains.
+     - medium
+     - Only the functional inputs are compared, and scan inputs, enables,
+       the tiles' scan inputs, the scan outputs and the lockup latches are
+       left out (plan, step 2).
+     - scan shift through all 20 chains on the ECO layout
+   * - R3-4
+     - After an APB reset alone, a saturated DROP_BUSY reads 0 until the
+       first status transfer, against "reads 0xFFFFFFFF until the next core
+       reset".
+     - medium
+     - The interface says that an APB reset clears no counter and that reads
+       give the reset value until the first status transfer arrives.
+     - ``apb_reset`` (reset value, then the count; not at saturation)
+   * - R3-5
+     - With ID unchanged, firmware can't tell the releases apart, and a rate
+       taken from two reads of which the later is 0xFFFFFFFF is wrong on
+       release 1.1.
+     - medium
+     - The interface gives the rule for both releases: a difference is exact
+       while the later read is below 0xFFFFFFFF, and the release must come
+       from the chip's records. ID stays as the change asks.
+     - none (documentation)
+   * - R3-6
+     - Status is about 50 ns old, so the first read after ACCEPTED wraps is
+       seldom 0, against "ACCEPTED reads 0 after it".
+     - low
+     - It now steps to 0 and counts on from there.
+     - ``counter_end`` (reads after the wrap)
+   * - R3-7
+     - A sync in the first word after a minimum-length core reset makes
+       REALIGN 1 before the first status transfer, against "then zero".
+     - low
+     - A read after a core reset returns the first transfer's counts, which
+       hold only events after the reset.
+     - ``core_reset``, ``counter_end``
+   * - R3-8
+     - With every candidate dropped, no pair is busy, so the 4.8 s example
+       for DROP_BUSY can't happen.
+     - low
+     - The example now bounds any error counter: one event a cycle at most,
+       so 0xFFFFFFFF comes no earlier than about 4.8 s after a reset.
+     - none (documentation)
+   * - R3-9
+     - Repair that buffers or moves cells would break the planned figures
+       and the frozen placement.
+     - low
+     - Repair sizes new cells only, keeps every other cell and adds no
+       buffer (plan, step 5).
+     - signoff ``frozen`` and goals
+   * - R3-10
+     - "Part p has a registered flag" reads as four flags, the figures count
+       three.
+     - low
+     - The plan says that the top part's flag is read nowhere and was removed
+       by synthesis.
+     - none (documentation)

@@ -11,13 +11,14 @@ The change
 ----------
 
 Each counter in ``sova_capture`` is kept as four 8-bit parts, and a part
-steps when its event arrives and every part below it is full. Part ``p``
-has a registered flag that is set exactly when it reads 0xFF. The patch
-blocks the event of an error counter when its three lower flags are set and
-its top part reads 0xFF, which is the count 0xFFFFFFFF. We compare the top
-part directly rather than keeping a fourth flag, because that flag is read
-nowhere else and would be a new register, and with it a change to the clock
-tree and the scan chains. The patch adds no register, so the registers of
+steps when its event arrives and every part below it is full. Each of the
+three lower parts has a registered flag that is set exactly when it reads
+0xFF. The RTL has a flag for the top part too, but nothing reads it, and
+synthesis removed it in release 1.0. The patch blocks the event of an error
+counter when its three flags are set and its top part reads 0xFF, which is
+the count 0xFFFFFFFF. We compare the top part directly rather than reading
+its flag, because that flag would be a new register, and with it a change
+to the clock tree and the scan chains. The patch adds no register, so the registers of
 release 1.0 keep their names, places and chains.
 
 The same patch corrects the comment on ``rel_in_valid``, which drives two
@@ -36,29 +37,52 @@ under the build folder.
 2. ``eco/netlist_diff.py`` compares the new netlist with the final netlist
    of the routed top. Synthesis renames every gate and net and restructures
    logic far from a change, so the comparison is by function. Both netlists
-   are simulated with the same 65,536 random patterns on their registers,
-   macros and input ports, which keep their names. A register input whose
-   patterns differ has changed logic. Its cone comes from the new netlist,
-   and every net of the cone whose patterns a net of the layout already has
-   is taken from the layout. Layout cells that feed nothing once the
-   changed inputs are reconnected are removed. Against the synthesized
-   netlist of release 1.0 the same comparison finds no change.
+   are simulated with the same 65,536 patterns on their registers, macros
+   and input ports, which keep their names. Each of these gets a quarter of
+   its patterns at each of the ones densities 1/16, 1/2, 15/16 and 1/2, so
+   that conditions on many bits at once are met often (eleven bits at 1, as
+   the saturation needs, in about half of the dense quarter). The inputs
+   compared are the functional ones of registers, clock gates and macros,
+   and the output ports. The scan inputs and enables of the flops, the
+   tiles' scan inputs, the scan outputs and the lockup latches exist only in
+   the layout and are left out. A compared input whose patterns differ has
+   changed logic, and every changed input must belong to the three error
+   counters, or the step fails. Its cone comes from the new netlist, and
+   every net of the cone whose patterns a net of the layout already has is
+   taken from the layout. Where buffering split a signal into several nets,
+   the net that the old logic read is taken if only that logic needs it,
+   and otherwise the ECO script takes the branch nearest to its new loads.
+   Layout cells that feed nothing once the changed inputs are reconnected
+   are removed. Against the synthesized netlist of release 1.0 the same
+   comparison finds no change.
 3. ``eco/eco1.tcl`` reads release 1.0's ``6_final.odb``, takes the fill
    cells out, adds the new cells and nets, reconnects the changed register
    inputs, removes the dead cells and checks that no other cell is left
-   without a load. Every cell that stays is locked while the detailed
-   placer places the new cells, and the script counts any cell that moved.
-   Only the nets whose pins changed lose their wires and are routed again
-   by the incremental global route and the detailed router. The fill cells
-   that no new cell overlaps go back under their own names and places, the
-   gaps are filled, and the timing is reported at every corner. Repair runs
-   only if a slack is negative.
-4. The flow's finishing steps write the final database, DEF, netlist and
+   without a load. A new cell starts at the middle of its neighbours and
+   then takes the site of a removed cell within 5 um, where the removed
+   cells' own wires left the tracks free. Every cell that stays is locked
+   while the detailed placer places the new cells, and the script counts
+   any cell that moved.
+4. Only the nets whose pins changed lose their wires and are routed again,
+   by the incremental global route and the detailed router. The detailed
+   router moves sound wires to make way for new ones, so while it runs the
+   wires of every other signal net are held as special wires, which it
+   leaves in place. Where a new cell's pins can't be reached, or a
+   violation is left beside a new cell, that cell is placed again away
+   from its spot, and the route is repeated. Held nets near a violation
+   that no new cell explains would be freed and reported; none was needed.
+   The whole design is checked for violations after each route.
+5. If a slack is negative, repair sizes only the new cells, with every
+   other cell kept as it is and no buffer added, and the changed nets are
+   routed again the same way. The fill cells that no new cell overlaps go
+   back under their own names and places, the gaps are filled, and the
+   timing is reported at every corner.
+6. The flow's finishing steps write the final database, DEF, netlist and
    GDS of release 1.1, and its views come from them as for release 1.0.
 
-The equivalence proof of the patched layout against the new netlist, and
-of that netlist against the patched RTL, settles what the random patterns
-leave open.
+The equivalence proofs of the new netlist and of the ECO's final netlist
+against the patched RTL settle what the patterns leave open. A wrong reuse
+or a missed register fails them, and then the ECO does not stand.
 
 Planned figures
 ---------------
@@ -83,6 +107,8 @@ Registers added or removed         0
 Cells added by kind: 71 AO32, 25 AO332, 30 AND2, 31 INV, 16 OR2, 11 OR4,
 11 OA211, 9 OR5, 9 OA33, 9 NOR2, 5 OA21, 3 OR3, 2 AO21 and 1 AO33. Fill
 cells under the new cells are replaced, and they are not counted above.
+Sign-off counts the removed nets among the rerouted ones, so its target is
+549 + 219 = 768 nets.
 
 Sign-off
 --------

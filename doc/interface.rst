@@ -128,25 +128,39 @@ Counters
 --------
 
 The four counters are 32 bits wide and are cleared by the core reset alone.
-ACCEPTED counts modulo 2^32, so firmware takes the acceptance rate from the
-difference of two reads, and the count after 0xFFFFFFFF is 0. The three
-error counters DROP_BREAK, DROP_BUSY and REALIGN saturate. Each stops at
-0xFFFFFFFF and holds there until the next core reset, so a read of
-0xFFFFFFFF means that at least that many events have occurred. Events that
-arrive while a counter holds 0xFFFFFFFF are not counted, and nothing else
-in the design sees them differently. For example, with every candidate
-dropped at COPIES = 4 (0.625 blocks a cycle), DROP_BUSY reaches 0xFFFFFFFF
-about 4.8 s after a core reset and then reads 0xFFFFFFFF until the next one,
-while ACCEPTED goes on wrapping.
+ACCEPTED counts modulo 2^32. It steps from 0xFFFFFFFF to 0 and counts on
+from there, so firmware takes the acceptance rate from the difference of two
+reads modulo 2^32. The three error counters DROP_BREAK, DROP_BUSY and
+REALIGN saturate. Each stops at 0xFFFFFFFF and holds there until the next
+core reset, so a read of 0xFFFFFFFF means that at least that many events
+have occurred. Events that arrive while a counter holds 0xFFFFFFFF are not
+counted, and nothing else in the design sees them differently.
+
+An error counter takes at most one event a cycle, and at COPIES = 4 there
+are at most 0.625 candidates a cycle, so an error counter reaches
+0xFFFFFFFF no earlier than about 4.8 s after a core reset.
 
 A read returns the count that the last status transfer carried, as for
 every status field, so a read during counting returns the count of about
-50 ns earlier and never a partly updated value.
+50 ns earlier and never a partly updated value. A difference of two reads
+of an error counter is exact while the later read is below 0xFFFFFFFF. Once
+a read gives 0xFFFFFFFF the rate is unknown until the next core reset.
+
+An APB reset alone does not clear a counter. Until the first status
+transfer after it arrives, a read returns the reset value 0, and then the
+core's count again, 0xFFFFFFFF for a saturated counter.
 
 Release 1.0 (and 1.0.1) differs here only. In it all four counters wrap
-modulo 2^32, so after a long fault an error counter can read a small value.
-The pins, the addresses, the reset values, ID and every other register are
-the same in both releases, so ID does not tell them apart.
+modulo 2^32, so after a long fault an error counter can read a small value,
+and a difference taken modulo 2^32 is exact for every counter. The pins,
+the addresses, the reset values, ID and every other register are the same
+in both releases, so ID does not tell them apart, and firmware must know
+the release from the chip's own records.
+
+Since 2^32 events take seconds, a testbench reaches the end of a counter by
+loading the count into the counter registers, which the specification
+describes (Nereid-SOVA specification, Configuration), and
+counting from there.
 
 Errors
 ------
@@ -176,8 +190,9 @@ APB read during a status transfer       Returns the previous status. The APB sid
 Configuration write while not idle      Refused with PSLVERR (see Errors).
 CTRL.ENABLE set while the core drains   Capture stays stopped until the core is idle and has taken the other
 with other fields                       fields, then starts on the configuration that the registers show.
-Counter read during a core reset        Returns the last status received before the reset, then zero once
-                                        the core's first status transfer after the reset arrives.
+Counter read during a core reset        Returns the last status received before the reset, then the counts of
+                                        the core's first status transfer after the reset, which hold only
+                                        events after the reset ended.
 APB access during an APB reset          Not accepted. ``apb_ready`` is 0 until the APB side leaves reset,
                                         and the access then completes.
 Bus word during a core reset            Passes to the outputs with its valid forced to 0. No block is taken.
@@ -198,6 +213,6 @@ Candidate for a pair that accepted a    Abandoned and counted in DROP_BUSY. The 
 block less than 48 cycles before
 Error event while its counter holds     Not counted. The counter reads 0xFFFFFFFF until the next core reset.
 0xFFFFFFFF
-Accepted block while ACCEPTED holds     Counted. ACCEPTED reads 0 after it.
+Accepted block while ACCEPTED holds     Counted. ACCEPTED steps to 0 and counts on from there.
 0xFFFFFFFF
 ======================================  ======================================================================

@@ -475,9 +475,15 @@ REALIGN           syncs that started or realigned the grid
 Counters are 32 bits and clear with the core reset. ACCEPTED wraps, because
 firmware takes rates from its differences. From release 1.1 the three error
 counters stop at 0xFFFFFFFF until the next core reset, so that a long fault
-can never read as a small count. Each counter is kept as four 8-bit parts,
-and an error counter takes no event once its three lower full flags are set
-and its top part reads 0xFF.
+can never read as a small count. Each counter takes its events a cycle late
+and is kept as four 8-bit parts (``count_part[counter][part]`` in
+``sova_capture``, counter 0 ACCEPTED to 3 REALIGN). A part steps when every
+part below it is full, and each of the three lower parts has a registered
+flag (``part_full``) that is set exactly when the part reads 0xFF, so the
+32-bit carry never runs through one cycle. An error counter takes no event
+once its three flags are set and its top part reads 0xFF. A testbench that
+loads a count to reach the end sets each part and its flag together, at a
+cycle with no event in flight.
 
 Resets
 ======
