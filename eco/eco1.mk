@@ -45,6 +45,22 @@ $(ECO1)/patch.tcl: $(ECO1)/synth.v $(BUILD)/nereid_sova/final.v $(sova_tile_VIEW
 	  --report $(ECO1)/difference.txt --patch $@
 	@head -11 $(ECO1)/difference.txt
 
+# The difference must fail against release 1.0's own netlist, in which
+# nothing changed, and where the changed inputs reach past the counters
+# that it may touch
+.PHONY: eco1-patch-test
+eco1-patch-test: $(ECO1)/synth.v $(BUILD)/nereid_sova/synth.v $(BUILD)/nereid_sova/final.v eco/netlist_diff.py
+	@mkdir -p $(ECO1)/patch-test
+	! $(PYTHON) eco/netlist_diff.py --layout $(BUILD)/nereid_sova/final.v --new $(BUILD)/nereid_sova/synth.v \
+	  --lib $(foreach lib,$(ECO1_LIBS),'$(lib)') --skip '$(ECO1_SKIP)' --sinks '$(ECO1_SINKS)' \
+	  --report $(ECO1)/patch-test/same.txt --patch $(ECO1)/patch-test/same.tcl > $(ECO1)/patch-test/same.log 2>&1
+	grep '^FAIL netlist difference: no sink changed' $(ECO1)/patch-test/same.log
+	! $(PYTHON) eco/netlist_diff.py --layout $(BUILD)/nereid_sova/final.v --new $(ECO1)/synth.v \
+	  --lib $(foreach lib,$(ECO1_LIBS),'$(lib)') --skip '$(ECO1_SKIP)' --sinks 'u_capture\.count_part\[2\].*/D' \
+	  --report $(ECO1)/patch-test/narrow.txt --patch $(ECO1)/patch-test/narrow.tcl > $(ECO1)/patch-test/narrow.log 2>&1
+	grep '^FAIL netlist difference: 73 changed sinks outside the expected ones' $(ECO1)/patch-test/narrow.log
+	@echo "netlist difference failed on the unchanged netlist and on the narrowed counters, as it must"
+
 # The ECO on the final database of release 1.0. It writes the routed stage of
 # its own flow variant, and the flow's finishing steps run on that.
 $(ECO1_RESULTS)/5_route.odb: $(ECO1)/patch.tcl $(nereid_sova_RESULTS)/6_final.odb eco/eco1.tcl
@@ -132,7 +148,7 @@ eco1-model-test: $(ECO1_SOURCES)/design.json
 	cd $(ECO1_SOURCES) && $(PYTHON) -B tests/gen_cases.py --out $(abspath $(ECO1))/cases
 	diff -r $(ECO1_SOURCES)/tests/cases $(ECO1)/cases
 
-eco1-checks: eco1-counter-end eco1-counter-end-test eco1-equiv eco1-equiv-test
+eco1-checks: eco1-counter-end eco1-counter-end-test eco1-patch-test eco1-equiv eco1-equiv-test
 
 # Continuous integration: the ECO on the top that CI routed, its proofs and
 # the counter end case, and signoff's lock, design and bench on the patched
@@ -141,7 +157,7 @@ eco1-checks: eco1-counter-end eco1-counter-end-test eco1-equiv eco1-equiv-test
 eco1-ci:
 	@status=0; \
 	$(MAKE) --no-print-directory eco1-final || status=1; \
-	$(MAKE) --no-print-directory -k eco1-counter-end eco1-counter-end-test eco1-equiv eco1-equiv-test || status=1; \
+	$(MAKE) --no-print-directory -k eco1-checks || status=1; \
 	signoff run signoff/nereid_sova_eco1.toml --only lock,design,bench -j $(CI_SIGNOFF_THREADS) \
 	  --out $(CI_OUT)/eco1-function || status=1; \
 	exit $$status
