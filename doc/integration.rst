@@ -333,10 +333,16 @@ first and then takes the registers as they stand.
 Counters
 ========
 
-ACCEPTED, DROP_BREAK, DROP_BUSY and REALIGN count from the last core reset and
-wrap at 32 bits. In steady traffic at a legal COPIES, DROP_BUSY stays at zero.
-DROP_BREAK counts one block for each stream break or realigning sync that
-cut one of this copy's windows.
+ACCEPTED, DROP_BREAK, DROP_BUSY and REALIGN count from the last core reset.
+ACCEPTED wraps at 32 bits, so a rate comes from the difference of two reads
+modulo 2^32. From release 1.1 the three error counters stop at 0xFFFFFFFF
+and hold there until the next core reset, so after a long fault they read
+0xFFFFFFFF and never a small count. In release 1.0 they wrap like ACCEPTED.
+ID reads the same in both releases, so firmware that takes rates from the
+error counters must know the release from the chip's records (Nereid-SOVA
+interface, Counters). In steady traffic at a legal COPIES, DROP_BUSY stays
+at zero. DROP_BREAK counts one block for each stream break or realigning
+sync that cut one of this copy's windows.
 
 Scan
 ====
