@@ -449,7 +449,8 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(release_targets_$(level)))
 	$(call handoff_step,$(MAKE) --no-print-directory -j $(CHECK_JOBS) handoff-sdc-check,\
 	  $(HANDOFF)/nereid_sova/reports/sdc_check.txt); \
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --build $(BUILD) \
-	  $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(release_results_$(level))) \
+	  $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(release_results_$(level)) \
+    --source $(level)=$(release_signoff_$(level)):$(release_dir_$(level))) \
 	  --modes $(HANDOFF_MODES) --pin-level nereid_sova --kit $(HANDOFF_KIT) --kit-file $(HANDOFF_KIT_FILES) \
 	  || status=1; \
 	exit $$status
@@ -587,7 +588,8 @@ handoff-manifest-test:
 	cp $(HANDOFF)/nereid_sova/nereid_sova.lef $(HANDOFF_TEST)/handoff/nereid_sova/
 	touch -d '2000-01-01' $(HANDOFF_TEST)/handoff/nereid_sova/nereid_sova.lef
 	! $(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF_TEST)/handoff --build $(BUILD) \
-	  $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(release_results_$(level))) \
+	  $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(release_results_$(level)) \
+    --source $(level)=$(release_signoff_$(level)):$(release_dir_$(level))) \
 	  --modes $(HANDOFF_MODES) --pin-level nereid_sova --kit $(HANDOFF_KIT) --kit-file $(HANDOFF_KIT_FILES) \
 	  > $(HANDOFF_TEST)/manifest.txt 2>&1
 	grep '^FAIL hand-off files: .*missing: sova_tile/sova_tile_SS.spef' $(HANDOFF_TEST)/manifest.txt

@@ -62,14 +62,16 @@ def expected_files(level, modes, with_pins, with_scan):
     return files
 
 
-def hand_off_name(input_path, levels):
-    """The hand-off file that a sign-off input stands for, if any."""
+def hand_off_name(input_path, folders):
+    """The hand-off file that a sign-off input stands for, if any. folders maps the name of each
+    level's final folder to the level."""
     match = re.search(r"(?:^|/)(\w+)/final\.gds$", input_path)
-    if match and match.group(1) in levels:
-        return f"{match.group(1)}/{match.group(1)}.gds"
+    if match and match.group(1) in folders:
+        level = folders[match.group(1)]
+        return f"{level}/{level}.gds"
     match = re.search(r"(?:^|/)(\w+)/views/([\w.]+)$", input_path)
-    if match and match.group(1) in levels:
-        return f"{match.group(1)}/{match.group(2)}"
+    if match and match.group(1) in folders:
+        return f"{folders[match.group(1)]}/{match.group(2)}"
     return None
 
 
@@ -79,6 +81,8 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--level", action="append", required=True, metavar="NAME=RESULTS",
                         help="level and the flow's results folder that holds its 6_final.odb")
+    parser.add_argument("--source", action="append", default=[], metavar="NAME=RUN:FOLDER",
+                        help="sign-off run and final folder of a level, where they are not its own name")
     parser.add_argument("--modes", nargs="+", required=True, help="SDC files of each level, by mode")
     parser.add_argument("--pin-level", required=True, help="level whose pin check goes along")
     parser.add_argument("--kit", required=True, help="platform folder of the kit")
@@ -91,6 +95,16 @@ def main():
         if not results:
             fail_inputs(f"--level {item} is not NAME=RESULTS")
         levels[name] = results
+    run_names = {level: level for level in levels}
+    final_dirs = {level: os.path.join(args.build, level) for level in levels}
+    for item in args.source:
+        name, _, source = item.partition("=")
+        run_name, _, folder = source.partition(":")
+        if name not in levels or not run_name or not folder:
+            fail_inputs(f"--source {item} is not NAME=RUN:FOLDER of a level")
+        run_names[name] = run_name
+        final_dirs[name] = folder
+    folders = {os.path.basename(os.path.normpath(final_dirs[level])): level for level in levels}
     failures = 0
 
     # Commit
@@ -125,7 +139,7 @@ def main():
     runs = {}
     read_by = {}
     for level, results in levels.items():
-        report_path = os.path.join(args.build, "signoff", level, "report.json")
+        report_path = os.path.join(args.build, "signoff", run_names[level], "report.json")
         try:
             report = json.load(open(report_path))
             inputs = report["inputs"]
@@ -138,8 +152,9 @@ def main():
         runs[level] = run
         print(f"RUN {run}; not run: {', '.join(report.get('not_run') or []) or 'none'}")
 
-        layout_def = os.path.join(args.build, level, "final.def")
-        judged = {key: value for key, value in inputs.items() if re.search(rf"(?:^|/){level}/final\.def$", key)}
+        layout_def = os.path.join(final_dirs[level], "final.def")
+        folder = re.escape(os.path.basename(os.path.normpath(final_dirs[level])))
+        judged = {key: value for key, value in inputs.items() if re.search(rf"(?:^|/){folder}/final\.def$", key)}
         same_layout = os.path.exists(layout_def) and list(judged.values()) == [sha256(layout_def)]
         failures += verdict(same_layout, f"{level} layout of the run",
                             f"{layout_def} {'is' if same_layout else 'is not'} the DEF that the run read")
@@ -148,7 +163,7 @@ def main():
         read = []
         differ = []
         for input_path, digest in inputs.items():
-            name = hand_off_name(input_path, levels)
+            name = hand_off_name(input_path, folders)
             if name is None or name not in digests:
                 continue
             read.append(name)
@@ -164,7 +179,7 @@ def main():
     # The sign-off run extracts the SPEF from the DEF that its report names by sha256, so the SPEF is
     # judged by that. Make may touch a layout after its run, which would make every SPEF look older.
     for level, results in levels.items():
-        layout_files = [os.path.join(args.build, level, "final.def"), os.path.join(results, "6_final.odb")]
+        layout_files = [os.path.join(final_dirs[level], "final.def"), os.path.join(results, "6_final.odb")]
         try:
             layout_time = max(os.stat(path).st_mtime for path in layout_files)
         except OSError as error:
