@@ -12,9 +12,14 @@ after the equalizer sent it (102 cycles at COPIES = 4). Every copy inserts at
 the same latency relative to its own inputs, so the position of a copy in the
 row does not matter.
 
-Figures on this page come from the run of release 1.0.1, release-2 (see
-``runs/``), unless another run is named. The layouts are those of release
-1.0, so the timing, power and view figures are the same as in release-1.
+Figures on this page come from the run of release 1.1, release-3 (see
+``runs/``), unless another run is named. Release 1.1 is release 1.0's tile
+and an ECO of release 1.0's top that makes the error counters saturate.
+Nothing changes at the pins, and the top's views are issued again from the
+ECO's layout: its LEF is byte for byte release 1.0.1's, and its Liberty
+views were written anew and checked against the ECO layout. A chip that
+integrated release 1.0.1 takes the new GDS, netlist, Liberty, SPEF and SDC
+of the top and keeps everything else.
 
 Hand-off views
 ==============
@@ -57,7 +62,7 @@ than the layout it describes, when a sign-off run read another layout or
 another version of a file than the one handed off, or when the LEF, GDS or
 SDC check fails.
 
-The hand-off of release-2 holds 42 files and four kit views, and its LEF,
+The hand-off of release-3 holds 42 files and four kit views, and its LEF,
 GDS and SDC checks pass at both levels.
 
 The kit gives the SRAMs (``fakeram7_64x256`` and ``fakeram7_128x64``) as
@@ -81,7 +86,7 @@ shapes. A chip stream that defines the standard cells too will meet them
 with the same shapes under the same names.
 
 The stream carries no write dates, so the same layout always gives the
-same bytes. The tile's GDS of release-2 is byte for byte that of release-1.
+same bytes. The tile's GDS of release-3 is byte for byte that of release-1.
 
 Abutment and pins
 =================
@@ -177,22 +182,23 @@ and FF. It uses propagated clocks, the constraints' period, uncertainty
 clock pins, and each output loaded by its partner input. The chip must keep
 the clock arrival at neighbouring copies within 15 ps of each other, and
 the check times that difference both ways and fails on any negative slack.
-In release-2 it leaves:
+In release-3 it leaves:
 
 ==========================================  ========  ========  ========
 Worst slack                                 SS        TT        FF
 ==========================================  ========  ========  ========
-setup, clocks equal                         21.3 ps   225.9 ps  336.9 ps
-setup, receiving clock 15 ps earlier        6.3 ps    210.9 ps  321.9 ps
-hold, clocks equal                          222.6 ps  147.3 ps  99.7 ps
-hold, receiving clock 15 ps later           207.6 ps  132.3 ps  84.7 ps
+setup, clocks equal                         21.2 ps   225.9 ps  336.9 ps
+setup, receiving clock 15 ps earlier        6.2 ps    210.9 ps  321.9 ps
+hold, clocks equal                          222.0 ps  146.8 ps  99.4 ps
+hold, receiving clock 15 ps later           207.0 ps  131.8 ps  84.4 ps
 ==========================================  ========  ========  ========
 
 The setup path at SS and TT runs from ``smp_out_data[357]`` to the next
 copy's ``smp_in_data[357]``, and the hold path at FF from
 ``smp_out_data[127]`` to ``smp_in_data[127]``. The margins allow the
-receiving copy's clock to arrive at most 21.3 ps before the sending copy's
-(setup at SS) and at most 99.7 ps after it (hold at FF). Release 1.0's notes
+receiving copy's clock to arrive at most 21.2 ps before the sending copy's
+(setup at SS) and at most 99.4 ps after it (hold at FF), against 21.3 ps
+and 99.7 ps in release 1.0.1. Release 1.0's notes
 gave 108.1 ps and 103.6 ps, read with ideal clocks and without the derates
 or uncertainty by a script that was not kept. With ideal clocks the timer
 leaves the views' own clock insertion out of the arcs, which made the setup
@@ -368,30 +374,32 @@ after it left.
 The top's segments are ordered along the clock tree (run hold-1), which
 leaves 438 hold buffers on scan inputs at the top against 13,273 in
 top-signoff-8. A shift of 256 random bits through all 16 chains and the
-tile's four chains was simulated on the final netlists of release-2, and
+tile's four chains was simulated on the final netlists of release-3, and
 every chain gave the bits back with its traced length and polarity.
 
 What was checked and what was not
 =================================
 
-The macro was signed off by release-1 (release 1.0), and release-2
-(release 1.0.1) rebuilt and judged it again. ``make signoff`` rebuilt both
-levels from a clean checkout and gave SIGNOFF PASS for the tile and for the
-top with the eight tiles and sixteen SRAMs. The project's own checks
-passed as well, the copy-to-copy check and the hand-off SDC check among
-them, and ``signoff/pending`` is empty. Sign-off passed 27 checks at the
-tile and 29 at the top, and the release runs on the same layouts 28 and
-30.
+The macro was signed off by release-1 (release 1.0), release-2 (release
+1.0.1) rebuilt and judged it again, and release-3 (release 1.1) rebuilt it
+and its ECO. ``make signoff`` rebuilt both levels and the ECO from a clean
+checkout and gave SIGNOFF PASS for the tile, for release 1.0's top and for
+the ECO, each with the eight tiles and sixteen SRAMs at the top. The
+project's own checks passed on the release's data (the tile and the ECO),
+the copy-to-copy check and the hand-off SDC check among them, and
+``signoff/pending`` is empty. Sign-off passed 27 checks at the tile, 29 at
+release 1.0's top and 30 at the ECO, and the release bars 28 at the tile
+and 31 at the ECO.
 
 ==================================  ==================================================
-Check                               Result in release-2
+Check                               Result in release-3
 ==================================  ==================================================
 setup and hold, tile                +27.1 ps at SS, +8.8 ps at FF
 setup and hold, top                 +19.1 ps at SS (an SRAM path, so an estimate),
                                     +11.9 ps at FF
-flat timing, ``func``               setup +11.8 ps at SS and +169.3 ps at FF, hold
+flat timing, ``func``               setup +11.3 ps at SS and +169.3 ps at FF, hold
                                     +25.6 ps at SS and +8.8 ps at FF
-flat timing, ``shift``              setup +1,048.7 ps at SS and +1,533.9 ps at FF,
+flat timing, ``shift``              setup +1,043.9 ps at SS and +1,531.9 ps at FF,
                                     hold +33.4 ps at SS and +11.9 ps at FF
 flat clock tree                     insertion 592.9 ps, skew 110.4 ps at SS
 Liberty views against the layout    every arc within 3% at SS, TT and FF, both levels
@@ -400,12 +408,14 @@ four-state reset check              passes on the RTL and the synthesized netlis
                                     in both reset orders
 scan shift                          all 16 top chains and 4 tile chains
 copies abutted through the views    every bus connection, 15 ps of arrival
-                                    difference each way, worst setup +6.3 ps at SS,
-                                    worst hold +84.7 ps at FF
+                                    difference each way, worst setup +6.2 ps at SS,
+                                    worst hold +84.4 ps at FF
 hand-off SDC                        same WNS, TNS and timed endpoints as the
                                     constraints, each level and mode
-SLVT share                          0% of 42,108 tile cells, 57,592 top cells and
-                                    394,456 in the whole macro
+SLVT share                          0% of 42,108 tile cells, 57,606 top cells and
+                                    394,470 in the whole macro
+counters at their end               ``counter_end`` passes on the patched RTL and
+                                    fails on release 1.0's
 ==================================  ==================================================
 
 The following was not checked, or only in part:

@@ -2,6 +2,144 @@
 Nereid-SOVA releases
 =====================================
 
+Release 1.1
+===========
+
+Release 1.1 makes the three error counters saturate. DROP_BREAK, DROP_BUSY
+and REALIGN stop at 0xFFFFFFFF and hold there until a core reset, so that
+firmware never reads a small count after a long fault. ACCEPTED still
+wraps, because firmware takes rates from its differences. Nothing changes
+at the pins or in any other register, and ID reads as in release 1.0
+(Nereid-SOVA interface, Counters).
+
+The change is an ECO on the routed top of release 1.0 (Nereid-SOVA release
+1.1 ECO). The released RTL, benches and scripts stay as they are, and
+``make`` still rebuilds release 1.0's databases. The RTL, model, bench and
+case changes are ``eco/eco1.patch``, applied to a copy under the build
+folder, and the ECO script patches the changed logic into release 1.0's
+final database. The tile is release 1.0's, and its GDS is byte for byte
+that of release-1.
+
+It was built by the release run, release-3: ``make signoff`` and ``make
+release`` from a clean checkout with an empty build folder. The
+checkout was of commit e0ae2ac, and the worktree moved to 8f05263 before
+the hand-off step, which that commit mends (run release-3). ``make signoff``
+took 100 min 9 s and ``make release`` 28 min 50 s, and both exited 0.
+Sign-off gave SIGNOFF PASS on the tile (27 checks), on release 1.0's top
+(29) and on the ECO (30), the release bars passed on the tile (28) and the
+ECO (31), every project check passed on the ECO layout, and
+``signoff/pending`` is empty. The top's GDS is bc791a4b..., and the tile's
+has release-1's sha256 (b33cc3ed...). Commits after 8f05263 change only
+documents and run records.
+
+The ECO
+-------
+
+The ECO's own targets were written into its plan before its first run, from
+the synthesized difference, and its sign-off configuration
+(``signoff/nereid_sova_eco1.toml``) holds them as goals, with the top's
+locked limits and a frozen table against release 1.0's final top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned
+     - Release 1.0.1 (release-2)
+     - Release 1.1 (release-3)
+   * - Cells added, removed, moved
+     - at most 233, 219, 0
+     -
+     - 233, 219, 0
+   * - Nets rerouted (signoff's count, with the removed nets)
+     - at most 768
+     -
+     - 766; no other net's wire moved
+   * - Top cells, routed (synthesized)
+     -
+     - 57,592 (33,259)
+     - 57,606 (33,351)
+   * - Top cell area
+     -
+     - 8,921.5 um2
+     - 8,923.9 um2
+   * - Top wire length
+     -
+     - 1,357,302 um
+     - 1,359,904 um
+   * - Top setup at SS, hold at FF (signoff, views of the tiles)
+     - at least 0
+     - +19.1 ps, +11.9 ps
+     - +19.1 ps, +11.9 ps
+   * - Flat ``func`` setup and hold at SS, hold at FF
+     - at least 0
+     - +11.8 ps, +25.6 ps, +8.8 ps
+     - +11.3 ps, +25.6 ps, +8.8 ps
+   * - Flat ``shift`` setup at SS
+     - at least 0
+     - +1,048.7 ps
+     - +1,043.9 ps
+   * - Copy-to-copy setup at SS, hold at FF, 15 ps apart
+     - at least 0
+     - +6.3 ps, +84.7 ps
+     - +6.2 ps, +84.4 ps
+   * - Power in the workload (estimate)
+     -
+     - 324.91 mW
+     - 324.93 mW
+   * - Static IR drop at the top
+     - 2%
+     - 1.34%
+     - 1.34%
+
+The top's worst setup and hold paths are those of release 1.0, which the
+ECO did not touch. Before the ECO script's size-only repair the worst new
+counter path missed setup at SS by 91.7 ps on the flow's extraction, and
+after it the worst slack there was release 1.0's 11.5 ps again. In flat
+timing the worst counter path (into ``count_part[3][3][6]``) has 22.3 ps at
+SS. The flat ``func`` setup at SS moved from 11.8 to 11.3 ps on the bus
+input path into ``smp_a_data[357]``, whose cells and wires the ECO did not
+change; the 0.6 ps of added delay on it was not traced further.
+
+The patch adds no register. The 233 new cells replace the old next-state
+logic of the three counters, 152 of them in the sites of removed cells,
+and 36 of them were sized up or to LVT to win back the 12 gates of logic
+depth that the saturation condition adds in front of the step chain. Every
+other cell kept its place and master, and every other wire its shapes.
+
+Changes in the hand-off
+-----------------------
+
+The views of the top are issued again from the ECO's layout: GDS, netlist,
+LEF, Liberty at SS, TT and FF, SPEF by corner and the SDC of each mode,
+with their checks and a new manifest. The LEF is byte for byte release
+1.0.1's. The Liberty views were written again and checked against the ECO
+layout at every corner. The tile's views are release 1.0's. ``make handoff`` writes them
+from the ECO layout, and ``make ... RELEASE_TOP=base`` still gives release
+1.0's top.
+
+The patched RTL also corrects the comment on ``rel_in_valid`` in
+``sova_capture``, which release 1.0.1 listed as a known defect: the input
+drives two flops of stage A.
+
+Known limits
+------------
+
+* Signoff's bench may not reach inside the design and allows twelve runs,
+  so the counter end case, which loads the counters close to their end,
+  runs as the project's own check (``make eco1-counter-end``), and fails on
+  release 1.0's RTL as it must. Signoff's coverage and mutants therefore
+  never see a counter at its end. No drawn mutant fell in the changed
+  logic, and a mutant that removed the saturation would survive there.
+* The counter end case loads the upper parts of the counters, so only
+  REALIGN's carry into its second part and ACCEPTED's wrap through all four
+  parts are reached by counting. Its reads are taken where the counts are
+  steady, so the cycle at which a counter saturates is not seen at the
+  pins.
+* An APB reset alone clears no counter. Until the first status transfer
+  after it, reads give the reset value 0, as in release 1.0. No case
+  checks this at saturation.
+
 Release 1.0.1
 =============
 

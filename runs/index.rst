@@ -585,3 +585,60 @@ that the commit then took in.
      - 0
      - 8,921
      - 57,592
+   * - eco-1
+     - before 6408a0b
+     - nereid_sova (ECO)
+     - release 1.1 ECO: 233 added, 219 removed, 0 moved, no other wire
+       moved
+     - +19.1
+     - 0
+     - +11.9 (FF)
+     - 
+     - 0
+     - 
+     - 
+   * - ci-11
+     - 63d36d2
+     - both, ECO
+     - CI exit 0 with the ECO job, 32 min on a shared machine
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - release-3
+     - e0ae2ac, 8f05263
+     - sova_tile
+     - sign-off PASS, release bars PASS, GDS as release-1
+     - +27.1
+     - 0
+     - +8.8 (FF)
+     - 
+     - 0
+     - 6,345
+     - 42,108
+   * - release-3
+     - e0ae2ac, 8f05263
+     - nereid_sova
+     - sign-off PASS (release 1.0's top, DEF as release-1)
+     - +19.1
+     - 0
+     - +11.9 (FF)
+     - 
+     - 0
+     - 8,921
+     - 57,592
+   * - release-3
+     - e0ae2ac, 8f05263
+     - nereid_sova_eco1
+     - sign-off PASS, release bars PASS, every project check PASS,
+       hand-off 1.1
+     - +19.1
+     - 0
+     - +11.9 (FF)
+     - 
+     - 0
+     - 8,924
+     - 57,606

@@ -14,6 +14,21 @@ nereid_sova,setup_slack_ns,0.019104
 nereid_sova,synth_cells,33259
 nereid_sova,timed_endpoints,63716
 nereid_sova,wire_length_um,1.3573e+06
+nereid_sova_eco1,bench_latency_cycles,96
+nereid_sova_eco1,bench_symbols_per_cycle,20
+nereid_sova_eco1,cell_area_um2,8923.91
+nereid_sova_eco1,core_area_um2,136444
+nereid_sova_eco1,die_area_um2,136444
+nereid_sova_eco1,excepted_endpoints,1128
+nereid_sova_eco1,exceptions,24
+nereid_sova_eco1,hold_slack_ns,0.011941
+nereid_sova_eco1,max_delays_ns,10.705
+nereid_sova_eco1,period_ns,0.705
+nereid_sova_eco1,power_mw,324.925
+nereid_sova_eco1,setup_slack_ns,0.019104
+nereid_sova_eco1,synth_cells,33351
+nereid_sova_eco1,timed_endpoints,63716
+nereid_sova_eco1,wire_length_um,1.3599e+06
 sova_tile,bench_latency_cycles,96
 sova_tile,bench_symbols_per_cycle,20
 sova_tile,cell_area_um2,6344.72
