@@ -2,12 +2,12 @@ hold-1: top scan segments ordered along the clock tree
 =====================================================
 
 The routed top of top-signoff-8 carried 20,776 hold buffers, 13,273 of
-them in front of scan inputs (``SI``). We timed every ``SI`` endpoint of
-that layout at FF in ``shift`` in a scratch OpenROAD session (not kept
+them in front of scan inputs (``SI``). Every ``SI`` endpoint of
+that layout was timed at FF in ``shift`` in a scratch OpenROAD session (not kept
 in the repository), on sign-off's layout and its FF parasitics, once as constrained and once with
-every derate at 1.0. For each hop we took the slack before repair as the
-slack less the delay of the buffers between the two flops, and split the
-clock part into the skew without derates and the rest, which is the 5%
+every derate at 1.0. For each hop the slack before repair is taken as the
+slack less the delay of the buffers between the two flops, and the
+clock part is split into the skew without derates and the rest, which is the 5%
 derate on the clock paths that the two flops do not share. The library's
 hold time at ``SI`` is 5 to 8 ps and the uncertainty 10 ps on every hop.
 

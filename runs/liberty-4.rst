@@ -1,7 +1,7 @@
 liberty-4: the top's views with shared-net inputs timed one at a time
 =====================================================================
 
-We wrote the top's three views again with the flow of commit f1c4730, on
+The top's three views were written again with the flow of commit f1c4730, on
 the database, view extraction and tile views of top-signoff-8. Each view
 was then checked with ``make LIBERTY_LEVELS=nereid_sova
 LIBERTY_CORNERS=CORNER liberty-check``, one corner a run on two threads,
@@ -27,8 +27,8 @@ AO32 output up to 9 ps later. The view sessions now set the router to time
 such inputs one at a time (``tools/view_settings.tcl``, sourced by
 ``flow/common/abstract.tcl``).
 
-We worked the combinational early arc from ``apb_write`` rise to
-``apb_rdata[1]`` rise at SS by hand. Both sides take the table point at
+The combinational early arc from ``apb_write`` rise to
+``apb_rdata[1]`` rise at SS was worked by hand. Both sides take the table point at
 20 ps input slew and 5.76 fF (5.71 fF on the port and 0.048 fF of pin),
 with no derates. The path is the same positive unate one on both sides,
 and no clock, latch or clock gate lies on it. The writer's port delays

@@ -1,7 +1,7 @@
 mut-2: survivors after the presetn synchronizer
 ===============================================
 
-We ran the mutants check at both levels on the RTL of 5e562c3, which added
+The mutants check ran at both levels on the RTL of 5e562c3, which added
 the ``presetn`` synchronizer into ``clk`` and starts the assertions after the
 first reset, with the bench and cases of mut-1::
 
@@ -17,11 +17,11 @@ survivors are those of tile-signoff-1 and mut-1::
     survivor 100 (control): rtl/sova_pair.sv:154: g_tile[5].u_tile.g_pair[2].u_pair.backward_start inverted as the condition of 'if (backward_start) begin', in the logic of g_tile[5].u_tile.g_pair[2].u_pair.backward_slot
     survivor 104 (control): rtl/sova_pair.sv:50: g_tile[3].u_tile.g_pair[0].u_pair.u_pack.reset stuck at 0 in 'busy || start || reset', in the logic of g_tile[3].u_tile.g_pair[2].u_pair.u_clkgate.enable
 
-For each survivor we worked out the state in which the mutation acts, then
-checked in scratch builds of the bench whether the twelve runs reach that
+For each survivor the state in which the mutation acts was worked out, and
+scratch builds of the bench showed whether the twelve runs reach that
 state and what the tile's collector port does there. The scratch builds
 bound small monitors into the tiles and pairs and were not committed. For
-108 we used the check's own mutated tile netlist, for 100 and 104 a copy of
+108 the check's own mutated tile netlist was used, for 100 and 104 a copy of
 ``sova_pair`` with the change made in every pair, and for 96 and 24 the
 unmutated RTL. The existing runs reach the state in which each survivor
 acts, except for 96, whose state no allowed input reaches. None of the five

@@ -1,8 +1,7 @@
 release-1: both levels signed off from a clean checkout
 =======================================================
 
-We checked out b78d5fc into a new worktree with an empty build folder and
-ran::
+A new worktree of b78d5fc, with an empty build folder, ran::
 
     make signoff NUM_CORES=8 SIGNOFF_THREADS=8 CHECK_JOBS=7
 

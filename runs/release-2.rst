@@ -1,8 +1,8 @@
 release-2: release 1.0.1 from a clean checkout
 ==============================================
 
-We cloned ce9762b into a new worktree with an empty build folder and ran,
-with the Makefile's defaults (8 flow and sign-off threads, 7 checks side by
+A new clone of ce9762b, with an empty build folder, ran with the
+Makefile's defaults (8 flow and sign-off threads, 7 checks side by
 side)::
 
     make signoff

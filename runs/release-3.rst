@@ -1,8 +1,8 @@
 release-3: release 1.1 from a clean checkout
 ============================================
 
-We checked out e0ae2ac into a new worktree with an empty build folder and
-ran, with the Makefile's defaults (8 flow and sign-off threads, 7 checks
+A new worktree of e0ae2ac, with an empty build folder, ran with the
+Makefile's defaults (8 flow and sign-off threads, 7 checks
 side by side)::
 
     make signoff
@@ -103,7 +103,7 @@ The tile's GDS (b33cc3ed...), release 1.0's top DEF (346afabc...) and the
 ECO's DEF (1819b80d...) and GDS (bc791a4b...) have the sha256 of the
 development builds and of release-1 and release-2 where they exist. The
 top's LEF is byte for byte release-2's. Its Liberty views were written
-again. In the one arc that we compared at equal load points
+again. In the one arc that was compared at equal load points
 (``smp_out_data[606]`` from ``clk`` at SS) they differ by under a
 picosecond. The writer chose other load points for some arcs, so the text
 of the files differs widely. The Liberty check of the ECO layout passed at

@@ -16,7 +16,7 @@ Top cells of its own      30,000        47,931
 PAIRS stays at 4. The tile is 4% over its estimate, and PAIRS = 3 would land
 near 28,000, further away. 8,054 of the tile's cells are inverters. Flops are
 limited to the QN-only types that have scan twins in ASAP7, and registers
-keep the polarity that the RTL gives them, so we expect most flops to need
+keep the polarity that the RTL gives them, so most flops are expected to need
 one; the netlist was not analysed for it.
 
 The top was 60% over. Its 11,720 flops match the function (2,566 bus stage
