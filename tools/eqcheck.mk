@@ -103,5 +103,15 @@ eco1_EQ_LIBS = $(nereid_sova_EQ_LIBS)
 eco1_EQ_CLOCKS = $(nereid_sova_EQ_CLOCKS)
 eco1_EQ_JOB = $(nereid_sova_EQ_JOB)
 
+# The release 1.2 ECO (eco/eco2.mk) has release 1.1's function, so its final
+# netlist is proved against the patched RTL, with release 1.1's synthesized
+# netlist and stages copied into build/eco2/
+eco2_EQ_TOP = nereid_sova
+eco2_RTL = $(ECO1_RTL)
+eco2_EQ_REF_ARGS = $(nereid_sova_EQ_REF_ARGS)
+eco2_EQ_LIBS = $(nereid_sova_EQ_LIBS)
+eco2_EQ_CLOCKS = $(nereid_sova_EQ_CLOCKS)
+eco2_EQ_JOB = $(nereid_sova_EQ_JOB)
+
 EQUIV_LEVELS = sova_tile nereid_sova
-$(foreach level,$(EQUIV_LEVELS) eco1,$(eval $(call eqcheck_level,$(level))))
+$(foreach level,$(EQUIV_LEVELS) eco1 eco2,$(eval $(call eqcheck_level,$(level))))
