@@ -214,23 +214,24 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call views_level,$(level))))
 include $(filter-out %/config.mk,$(wildcard $(addsuffix /*.mk,$(addprefix flow/,$(FLOW_LEVELS)))))
 
 # Data of the release
-# Release 1.1 is release 1.0's tile and the ECO of its top (eco/eco1.mk).
-# The hand-off and the checks on final data read each level from here.
-# RELEASE_TOP=base gives release 1.0's top.
-RELEASE_TOP ?= eco1
+# Release 1.2 is release 1.0's tile and, on its top, the ECO of release 1.1
+# (eco/eco1.mk) and then the ECO of release 1.2 (eco/eco2.mk). The hand-off
+# and the checks on final data read each level from here. RELEASE_TOP=eco1
+# gives release 1.1's top and RELEASE_TOP=base release 1.0's.
+RELEASE_TOP ?= eco2
 release_dir_sova_tile = $(BUILD)/sova_tile
 release_signoff_sova_tile = sova_tile
 release_views_sova_tile = $(sova_tile_VIEWS)
 release_results_sova_tile = $(sova_tile_RESULTS)
 release_synth_sova_tile = $(BUILD)/sova_tile/synth.v
 release_targets_sova_tile = sova_tile-final sova_tile-views
-ifeq ($(RELEASE_TOP),eco1)
-release_dir_nereid_sova = $(BUILD)/eco1
-release_signoff_nereid_sova = nereid_sova_eco1
-release_views_nereid_sova = $(BUILD)/eco1/views
-release_results_nereid_sova = $(nereid_sova_WORK)/results/asap7/nereid_sova/eco1
-release_synth_nereid_sova = $(BUILD)/eco1/synth.v
-release_targets_nereid_sova = eco1-final eco1-views
+ifneq ($(filter $(RELEASE_TOP),eco1 eco2),)
+release_dir_nereid_sova = $(BUILD)/$(RELEASE_TOP)
+release_signoff_nereid_sova = nereid_sova_$(RELEASE_TOP)
+release_views_nereid_sova = $(BUILD)/$(RELEASE_TOP)/views
+release_results_nereid_sova = $(nereid_sova_WORK)/results/asap7/nereid_sova/$(RELEASE_TOP)
+release_synth_nereid_sova = $(BUILD)/$(RELEASE_TOP)/synth.v
+release_targets_nereid_sova = $(RELEASE_TOP)-final $(RELEASE_TOP)-views
 RELEASE_RTL = $(BUILD)/eco1/src/rtl/sova_pkg.sv \
   $(filter-out $(BUILD)/eco1/src/rtl/sova_pkg.sv,$(patsubst rtl/%,$(BUILD)/eco1/src/rtl/%,$(sort $(wildcard rtl/*.sv))))
 else ifeq ($(RELEASE_TOP),base)
@@ -242,7 +243,7 @@ release_synth_nereid_sova = $(BUILD)/nereid_sova/synth.v
 release_targets_nereid_sova = nereid_sova-final nereid_sova-views
 RELEASE_RTL = $(RTL_FILES)
 else
-$(error RELEASE_TOP is eco1 or base, not $(RELEASE_TOP))
+$(error RELEASE_TOP is eco2, eco1 or base, not $(RELEASE_TOP))
 endif
 release_view_files = $(release_views_$(1))/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(release_views_$(1))/$(1)_$(corner).lib)
 
@@ -351,16 +352,19 @@ ci: tools-check
 	exit $$status
 
 # Sign-off from a clean checkout
-# Every level of release 1.0 is built to GDS and judged by a whole sign-off
-# run, and then the ECO of release 1.1 on its top. The top's flow reads only
-# the tile's views and GDS, so it runs beside the tile's sign-off, and the
-# ECO is built beside the sign-off of the top it starts from. One sign-off
-# of a top runs at a time, since each takes most of the memory. Then the
-# project's own checks run on the release's final data, side by side, and
-# the hand-off views are collected. Every step runs even when one before it
-# failed, and the target fails if any did.
+# Every level of the release is built to GDS and judged by a whole sign-off
+# run. The top's flow reads only the tile's views and GDS, so it runs beside
+# the tile's sign-off, and the top's ECOs follow on its routed database.
+# Release 1.0's top and release 1.1's ECO are built as the start of the
+# next step and not signed off again. Then the project's own checks run on
+# the release's final data, side by side, and the hand-off views are
+# collected. Every step runs even when one before it failed, and the target
+# fails if any did.
 SIGNOFF_THREADS ?= 8
 CHECK_JOBS ?= 7
+release_chain_eco2 = nereid_sova-final eco1-final eco2-final eco2-views eco2-checks eco1-counter-end eco1-counter-end-test
+release_chain_eco1 = nereid_sova-final eco1-final eco1-views eco1-checks
+release_chain_base = nereid_sova-final nereid_sova-views
 
 .PHONY: signoff release
 signoff:
@@ -368,17 +372,14 @@ signoff:
 	@status=0; \
 	$(MAKE) sova_tile-final sova_tile-views || status=1; \
 	signoff run signoff/sova_tile.toml -j $(SIGNOFF_THREADS) --record > $(BUILD)/signoff_sova_tile.log 2>&1 & tile=$$!; \
-	$(MAKE) nereid_sova-final nereid_sova-views || status=1; \
+	$(MAKE) $(release_chain_$(RELEASE_TOP)) || status=1; \
 	wait $$tile || status=1; cat $(BUILD)/signoff_sova_tile.log; \
-	signoff run signoff/nereid_sova.toml -j $(SIGNOFF_THREADS) --record > $(BUILD)/signoff_nereid_sova.log 2>&1 & top=$$!; \
-	$(MAKE) eco1-final eco1-views eco1-checks || status=1; \
-	wait $$top || status=1; cat $(BUILD)/signoff_nereid_sova.log; \
-	signoff run signoff/nereid_sova_eco1.toml -j $(SIGNOFF_THREADS) --record || status=1; \
+	signoff run signoff/$(release_signoff_nereid_sova).toml -j $(SIGNOFF_THREADS) --record || status=1; \
 	$(MAKE) -k -j $(CHECK_JOBS) checks CHECKS_FROM=final || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
-# The release bars of the release's levels, the tile and the ECO, side by
+# The release bars of the release's levels, the tile and the top, side by
 # side, each in a folder of its own, so the recorded sign-off runs stay as
 # they are
 release:
@@ -601,3 +602,4 @@ handoff-manifest-test:
 
 # Release 1.1 ECO
 include eco/eco1.mk
+include eco/eco2.mk

@@ -1,4 +1,4 @@
-# Hold buffers and pads of the routed top, by whether they end on a scan input
+# Hold buffers and pads of the routed top, by whether they end on a scan input or sit on a bus input line
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
@@ -28,6 +28,31 @@ proc ends_on_scan_input { inst depth } {
   return 0
 }
 
+# A buffer sits on a bus input line when only buffers and inverters lie
+# between a bus input port and its input
+proc on_bus_input { inst } {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if { $net == "NULL" } {
+      return 0
+    }
+    foreach bterm [$net getBTerms] {
+      return [regexp {^(smp|rel)_in_} [$bterm getName]]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]] } {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
 set counts [dict create]
 set cells 0
 foreach inst [$block getInsts] {
@@ -43,7 +68,13 @@ foreach inst [$block getInsts] {
   } else {
     continue
   }
-  set where [expr { [ends_on_scan_input $inst 0] ? "scan" : "other" }]
+  if { [ends_on_scan_input $inst 0] } {
+    set where scan
+  } elseif { [on_bus_input $inst] } {
+    set where bus
+  } else {
+    set where other
+  }
   set area [expr { double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
   dict incr counts "$kind $where"
   set key "$kind $where area"
@@ -53,7 +84,7 @@ foreach inst [$block getInsts] {
 set report [open $::env(REPORT_DIR)/hold_report.rpt w]
 puts $report [format "%-10s %-6s %7s %10s" kind ends count area_um2]
 foreach kind {buffers pads} {
-  foreach where {scan other} {
+  foreach where {bus scan other} {
     set count [expr { [dict exists $counts "$kind $where"] ? [dict get $counts "$kind $where"] : 0 }]
     set area [expr { [dict exists $counts "$kind $where area"] ? [dict get $counts "$kind $where area"] : 0.0 }]
     puts $report [format "%-10s %-6s %7d %10.1f" $kind $where $count $area]

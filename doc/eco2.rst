@@ -1,0 +1,134 @@
+Nereid-SOVA release 1.2 ECO
+===========================
+
+Release 1.2 widens the window of clock arrival difference that two abutted
+copies of the macro tolerate on the sample and reliability buses. Chip
+integration feeds each copy's ``clk`` pin from its own branch of the chip's
+clock tree, and release 1.1 asks the chip to keep neighbouring copies within
+15 ps of each other. Release 1.2 aims at 50 ps each way at SS, TT and FF,
+with the middle of the window near zero. The change is an ECO on the routed
+top of release 1.1. It only removes cells, so the function, the pins, the
+LEF, the outline, the tile and every remaining cell's place stay as they
+are.
+
+What bounds the window
+----------------------
+
+The copy-to-copy check of release 1.1 (run release-3) gives these margins
+with equal clocks, in ps. A margin is how far the receiving copy's clock may
+arrive earlier (setup) or later (hold) than the sending copy's.
+
+======  =================  =================
+Corner  Setup (earlier)    Hold (later)
+======  =================  =================
+SS      21.2               222.0
+TT      225.9              146.8
+FF      336.9              99.4
+======  =================  =================
+
+Only setup at SS and hold at FF bind. At SS one connection is far below the
+rest: ``smp_in_data[357]`` has 21.2 ps, ``rel_in_data[209]`` 43.2 ps, and
+every other connection 56 ps or more. The path of ``smp_in_data[357]``, read
+on the top's final netlist with sign-off's SS parasitics, is:
+
+==================================================  ==========
+Part                                                ps
+==================================================  ==========
+West copy: clock to ``smp_b_data[357]``, late       534.6
+West copy: clock to output, three inverters, wire   292.2
+East copy: two BUFx2 rebuffers on 13 fF wires       144.8
+East copy: two hold buffers                         104.1
+East copy: pin, wire and library setup time         55.2
+East copy: clock to ``smp_a_data[357]``, early      462.3
+==================================================  ==========
+
+The two hold buffers cost 104 ps at SS, and at FF they give 42.4 ps of the
+port's 54.4 ps of hold. Each hold buffer on these lines is 2.2 to 2.4 times
+slower at SS than at FF. The 1,283 bus input lines carry 5,220 hold buffers.
+Read on sign-off's FF parasitics, their ports keep 17.3 to 58.2 ps of hold,
+and 1,163 of them keep more than 30 ps. The flow's trim (``hold_ports.tcl``)
+stops at 30 ps on the router's own extraction, which reads the FF hold of
+these ports from 8.8 ps lower to 15.1 ps higher than sign-off. That is wider
+than the 11.4 ps that run hold-1 measured on release 1.0. The open
+extractor with the kit's via resistances, which the views already use,
+reads the same slacks as sign-off to 0.01 ps.
+
+The hold side is bound by ``smp_in_data[127]`` (99.4 ps at FF). Its own hold
+at FF is 32.3 ps, and the west copy's output path adds its clock-to-output
+and wire. Release 1.1 holds 8,992 hold buffers on the top (752 um2): 5,223
+on the bus input lines, 438 in front of scan inputs and 3,331 elsewhere
+(``make eco2-hold-report``). The bus input lines hold most of those that
+do not end on a scan input, as the account of the change said.
+
+Method
+------
+
+Each bus input keeps as many of its hold buffers as it needs for 10 ps of
+hold at FF and gives up the rest. This turns the hold that the block does
+not need into setup at SS, at about 2.3 ps of setup for each picosecond of
+hold. The block's own hold check at FF, with its 0 ps minimum input delay
+from the mean clock arrival, stays met, and the port budgets stay as they
+are.
+
+1. ``eco/eco2_plan.tcl`` times release 1.1's final layout at FF alone, in
+   OpenROAD, on the open extractor's SPEF (``build/eco1/views``), with the
+   func constraints read fresh so that the bus ports take this corner's
+   reference pin, as in each sign-off session. For each bus input it walks
+   the line of buffers and inverters from the port to its stage A register
+   and takes hold buffers out, largest first, as long as the port keeps
+   10 ps of hold by the buffers' fastest delays. The result is committed as
+   ``eco/eco2_plan.tsv``, and ``make eco2-plan-check`` must write the same
+   file again.
+2. ``eco/eco2.tcl`` reads release 1.1's ``6_final.odb``, checks that each
+   planned buffer is still on its port's line, removes it and connects its
+   loads to its input net. Only those joined nets lose their wires. While
+   the router routes them, the wires of every other signal net are held as
+   special wires, as in the release 1.1 ECO, and the whole design is then
+   checked for violations. Fill cells take the freed sites.
+3. The flow's finishing steps write the final database, DEF, netlist and
+   GDS, and the views come from them as before.
+4. ``make eco2-hold`` times the final layout at FF on the open extractor's
+   SPEF, and every trimmed port must keep 5 ps of hold. ``eco2-equiv``
+   proves the final netlist against release 1.1's patched RTL.
+
+The 10 ps kept at FF covers the change in the joined nets' wires, which the
+plan cannot see. No margin is kept for the extraction, because the plan and
+sign-off read the same parasitics.
+
+Other candidates were set aside. Delay cells with a flatter SS to FF ratio
+are the kit's HB cells, which the platform bars (``*xp*``), and any swap
+would still add cells. Moving the stage A registers nearer their pins, or a
+new layout of the top, would move registers and clock tree sinks that the
+chip's and the sign-off's frozen data rely on, for a gain that removing
+buffers gives without moving anything.
+
+Planned figures
+---------------
+
+These figures come from the plan and from release 1.1's views and paths,
+before the first ECO run. The cell and net figures are the ECO's own targets
+in its sign-off configuration.
+
+=================================  =========  ==============================================
+Figure                             Planned    From
+=================================  =========  ==============================================
+Hold buffers removed               1,400      866 BUFx4 and 534 BUFx2, 135.1 um2, on 1,249
+                                              of the 1,283 bus input lines
+Cells added                        0
+Cells moved                        0          every cell that stays keeps its place
+Nets routed again                  at most    one joined net for each removed buffer, and
+                                   2,800      the 1,400 removed output nets, which sign-off
+                                              counts as rerouted
+Hold buffers left on bus lines     3,823      of 5,223
+Setup margin at SS, equal clocks   71 ps      ``smp_in_data[357]`` with one of its two
+                                              hold buffers out (71.1 ps), and
+                                              ``smp_in_data[615]`` (72.6 ps), which has none
+Hold margin at FF, equal clocks    78 ps      ``smp_in_data[121]`` (77.7 ps) on release
+                                              1.1's check
+Middle of the window               +3 ps      the receiving clock may come later by more
+=================================  =========  ==============================================
+
+The hold figure is read as release 1.1's check reads it, on the two copies'
+views. That check counts each output's own pin capacitance into its load,
+which its arcs already carry, and the margin it reads for hold is expected
+to come out some 5 to 11 ps lower once that is corrected.
