@@ -336,11 +336,22 @@ layout-check:
 	$(MAKE) --no-print-directory nereid_sova-final || status=1; \
 	$(call ci_job,function-check,function) & function=$$!; \
 	$(call ci_job,nereid_sova-check-final nereid_sova-equiv nereid_sova-equiv-test,top_equiv) & top_equiv=$$!; \
-	$(call ci_job,eco1-ci,eco1) & eco1=$$!; \
+	$(call ci_job,eco-ci,eco) & eco=$$!; \
 	signoff run signoff/nereid_sova.toml --only $(ROUTE_CHECKS) -j $(CI_TOP_SIGNOFF_THREADS) \
 	  --out $(CI_OUT)/nereid_sova-route || status=1; \
 	$(call ci_wait,top_equiv); $(call ci_wait,top_early); $(call ci_wait,tile); $(call ci_wait,function); \
-	$(call ci_wait,eco1); \
+	$(call ci_wait,eco); \
+	exit $$status
+
+# The ECOs of releases 1.1 and 1.2: release 1.1's ECO first, since release
+# 1.2's starts on its final database, and then the checks of both side by side
+.PHONY: eco-ci
+eco-ci:
+	@status=0; \
+	$(MAKE) --no-print-directory eco1-final || status=1; \
+	$(MAKE) --no-print-directory eco1-ci > $(CI_OUT)/eco1.log 2>&1 & eco1=$$!; \
+	$(MAKE) --no-print-directory eco2-ci > $(CI_OUT)/eco2.log 2>&1 & eco2=$$!; \
+	$(call ci_wait,eco1); $(call ci_wait,eco2); \
 	exit $$status
 
 ci: tools-check

@@ -63,8 +63,8 @@ do not end on a scan input, as the account of the change said.
 Method
 ------
 
-Each bus input keeps as many of its hold buffers as it needs for 10 ps of
-hold at FF and gives up the rest. This turns the hold that the block does
+Each bus input keeps as many of its hold buffers as it needs for 14 ps of
+hold at FF, as the plan estimates it, and gives up the rest. This turns the hold that the block does
 not need into setup at SS, at about 2.3 ps of setup for each picosecond of
 hold. The block's own hold check at FF, with its 0 ps minimum input delay
 from the mean clock arrival, stays met, and the port budgets stay as they
@@ -76,7 +76,7 @@ are.
    reference pin, as in each sign-off session. For each bus input it walks
    the line of buffers and inverters from the port to its stage A register
    and takes hold buffers out, largest first, as long as the port keeps
-   10 ps of hold by the buffers' fastest delays. The result is committed as
+   14 ps of hold by the buffers' fastest delays. The result is committed as
    ``eco/eco2_plan.tsv``, and ``make eco2-plan-check`` must write the same
    file again.
 2. ``eco/eco2.tcl`` reads release 1.1's ``6_final.odb``, checks that each
@@ -91,9 +91,10 @@ are.
    SPEF, and every trimmed port must keep 5 ps of hold. ``eco2-equiv``
    proves the final netlist against release 1.1's patched RTL.
 
-The 10 ps kept at FF covers the change in the joined nets' wires, which the
-plan cannot see. No margin is kept for the extraction, because the plan and
-sign-off read the same parasitics.
+The 14 ps kept at FF covers the change in the joined nets' wires, which the
+plan cannot see, and the 5 ps that ``eco2-hold`` asks for. The first run,
+with 10 ps kept, measured that change (see below). No margin is kept for
+the extraction, because the plan and sign-off read the same parasitics.
 
 Other candidates were set aside. Delay cells with a flatter SS to FF ratio
 are the kit's HB cells, which the platform bars (``*xp*``), and any swap
@@ -105,8 +106,8 @@ buffers gives without moving anything.
 Planned figures
 ---------------
 
-These figures come from the plan and from release 1.1's views and paths,
-before the first ECO run. The cell and net figures are the ECO's own targets
+These figures come from the first plan, with 10 ps kept, and from release
+1.1's views and paths, before the first ECO run. The cell and net figures are the ECO's own targets
 in its sign-off configuration.
 
 =================================  =========  ==============================================
@@ -132,3 +133,37 @@ The hold figure is read as release 1.1's check reads it, on the two copies'
 views. That check counts each output's own pin capacitance into its load,
 which its arcs already carry, and the margin it reads for hold is expected
 to come out some 5 to 11 ps lower once that is corrected.
+
+First run and the second plan
+-----------------------------
+
+The first ECO run removed the 1,400 planned buffers, rerouted 1,345 joined
+nets in one attempt with every other wire held, and left no violation. On
+its final layout ``eco2-hold`` found the trimmed ports' hold at FF 6.9 ps
+above the plan's estimate at the median, but from 8.3 ps below it to 39.0 ps
+above it. ``rel_in_data[119]`` kept 4.1 ps where the plan expected 12.4 ps,
+and the check failed on its floor of 5 ps. The plan counts only each removed
+buffer's own delay, while the joined net's new wire and the loads that the
+remaining cells see change as well.
+
+The second plan keeps 14 ps, which is the floor plus the 8.3 ps that the
+first run measured, rounded up. Its figures, before the second run:
+
+=================================  =========  ==============================================
+Figure                             Planned    From
+=================================  =========  ==============================================
+Hold buffers removed               1,257      726 BUFx4 and 531 BUFx2, 120.5 um2, on 1,200
+                                              of the 1,283 bus input lines
+Cells added, cells moved           0, 0
+Nets routed again                  at most    one joined net for each removed buffer, and
+                                   2,514      the 1,257 removed output nets
+Hold buffers left on bus lines     3,966      of 5,223
+Worst hold of a trimmed port, FF   5.7 ps     14 ps less the first run's 8.3 ps; the 703
+                                              ports trimmed as in the first run kept 12.4 ps
+                                              or more there
+Setup margin at SS, equal clocks   71 ps      ``smp_in_data[357]`` and ``smp_in_data[615]``,
+                                              as in the first plan
+Hold margin at FF, equal clocks    82 ps      ``smp_in_data[127]`` (82.3 ps) on release
+                                              1.1's check
+Middle of the window               +6 ps      the receiving clock may come later by more
+=================================  =========  ==============================================

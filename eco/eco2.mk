@@ -8,7 +8,7 @@ ECO2_FLOW = $(nereid_sova_FLOW) FLOW_VARIANT=eco2
 ECO2_START = $(ECO1_RESULTS)/6_final.odb
 ECO2_PLAN = eco/eco2_plan.tsv
 ECO2_SCRIPTS = eco/eco2_common.tcl constraints/nereid_sova.func.sdc constraints/nereid_sova.flow.sdc
-ECO2_HOLD_KEEP ?= 10
+ECO2_HOLD_KEEP ?= 14
 ECO2_HOLD_FLOOR ?= 5
 ECO2_TIMING = $(VIEW_FLOW_ARGS) CORNERS=fast ECO_SDC=$(CURDIR)/constraints/nereid_sova.func.sdc
 
@@ -135,3 +135,15 @@ eco2-checks-test: $(ECO2)/plan.tsv $(ECO2)/final.def $(ECO2_VIEWS)/nereid_sova.s
 	@echo "the plan, exception and hold checks failed on the planted inputs, as they must"
 
 eco2-checks: eco2-plan-check eco2-hold eco2-checks-test eco2-equiv-final eco2-equiv-test
+
+# Continuous integration: the ECO on the top that CI routed and its checks,
+# and signoff's lock on its configuration. Release 1.1's ECO must have
+# reached its final data.
+.PHONY: eco2-ci
+eco2-ci:
+	@status=0; \
+	$(MAKE) --no-print-directory eco2-final || status=1; \
+	$(MAKE) --no-print-directory -k eco2-checks || status=1; \
+	signoff run signoff/nereid_sova_eco2.toml --only lock -j $(CI_SIGNOFF_THREADS) \
+	  --out $(CI_OUT)/eco2-lock || status=1; \
+	exit $$status
