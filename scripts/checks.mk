@@ -330,47 +330,108 @@ liberty-check-test: $(call liberty_view,sova_tile,slow) scripts/plant.py
 	@echo "Liberty check failed on the scaled arc, as it must"
 
 # Timing between abutted copies
-# Two copies of the top's views, every east bus output on its partner's west
-# input, one session a corner, whatever CHECKS_FROM says. COPY_ARRIVAL is
-# the difference between the two copies' clock arrivals that must be met
-# each way. The integration notes ask the chip for 15 ps between neighbours,
-# since release 1.0 leaves 21.3 ps of setup at SS with the clocks equal.
+# Two copies of the top, every east bus output on its partner's west input,
+# one session a kind and corner. COPY_ARRIVAL is the difference between the
+# two copies' clock arrivals that must be met each way.
+#
+# The netlist kind is the check. It joins two copies of the top's netlist
+# and parasitics into one flat design, with the tile and SRAM views. The
+# view kind abuts two copies of the top's Liberty view and runs only when
+# COPY_KINDS names it. Its port arcs may differ from the extracted layout by
+# the specification's 3%, and on release 1.1 that made single connections
+# read up to 8.8 ps more hold slack and 1.9 ps more setup slack than the
+# netlist pair, so its margins are not taken.
 COPY_CORNERS = slow typical fast
-COPY_ARRIVAL ?= 15
+COPY_KINDS ?= netlist
+COPY_ARRIVAL ?= 50
 COPY_CONNECTIONS ?= 1283
 COPY_PLANT_PIN ?= smp_out_data[357]
 COPY_PAIR = $(CHECKS)/copy/nereid_sova_pair.v
+COPY_NETLIST = $(CHECKS)/copy/nereid_sova_pair_flat.v
+copy_spef = $(CHECKS)/copy/nereid_sova_pair_$(1).spef
 
 $(COPY_PAIR): $(call liberty_view,nereid_sova,slow) scripts/copy_pair.py scripts/pin_check.py
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/copy_pair.py $< $@
 
-copy_session = $(call check_session,nereid_sova,$(STA_EXE)) RUN_SCRIPT=$(CURDIR)/scripts/copy_timing.tcl \
-  RUN_LOG_NAME_STEM=copy_$(basename $(notdir $(4))) COPY_CORNER=$(1) COPY_VIEW=$(abspath $(2)) \
-  COPY_PAIR=$(abspath $(3)) COPY_SDC=$(abspath $(nereid_sova_SDC)) COPY_ARRIVAL=$(COPY_ARRIVAL) \
-  COPY_CONNECTIONS=$(COPY_CONNECTIONS) COPY_REPORT=$(abspath $(4))
+$(COPY_NETLIST): $(call check_netlist,nereid_sova) scripts/copy_netlists.py scripts/pin_check.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/copy_netlists.py $< --pair-netlist $@ --connections $(COPY_CONNECTIONS)
 
-$(CHECKS)/copy/%.log: $(COPY_PAIR) $(foreach corner,$(COPY_CORNERS),$(call liberty_view,nereid_sova,$(corner))) \
-  $(nereid_sova_SDC) FORCE
-	@$(call session_run,$(call copy_session,$*,$(call liberty_view,nereid_sova,$*),$(COPY_PAIR),$(CHECKS)/copy/$*.rpt),$@)
+copy_session = $(call check_session,nereid_sova,$(STA_EXE)) RUN_SCRIPT=$(CURDIR)/scripts/copy_timing.tcl \
+  RUN_LOG_NAME_STEM=copy_$(basename $(notdir $(3))) COPY_KIND=$(1) COPY_CORNER=$(2) \
+  COPY_SDC=$(abspath $(nereid_sova_SDC)) COPY_ARRIVAL=$(COPY_ARRIVAL) COPY_CONNECTIONS=$(COPY_CONNECTIONS) \
+  COPY_REPORT=$(abspath $(3)) $(4)
+copy_view_inputs = COPY_VIEW=$(abspath $(1)) COPY_PAIR=$(abspath $(2))
+copy_netlist_inputs = COPY_PAIR=$(abspath $(COPY_NETLIST)) COPY_SPEF=$(abspath $(call copy_spef,$(1))) \
+  COPY_TILE_VIEW=$(abspath $(call liberty_view,sova_tile,$(1))) COPY_CLOCKS=$(CHECK_CLOCKS)
+copy_inputs_view = $(COPY_PAIR) $(call liberty_view,nereid_sova,$(1))
+copy_inputs_netlist = $(COPY_NETLIST) $(call copy_spef,$(1)) $(call liberty_view,sova_tile,$(1))
+copy_run_view = $(call copy_session,view,$(1),$(2),$(call copy_view_inputs,$(call liberty_view,nereid_sova,$(1)),$(COPY_PAIR)))
+copy_run_netlist = $(call copy_session,netlist,$(1),$(2),$(call copy_netlist_inputs,$(1)))
+
+# Pair parasitics and the sessions of each corner
+define copy_corner
+$$(call copy_spef,$(1)): $$(call check_netlist,nereid_sova) $$(call check_spef,nereid_sova,$(1)) \
+  scripts/copy_netlists.py scripts/pin_check.py
+	@mkdir -p $$(dir $$@)
+	$$(PYTHON) scripts/copy_netlists.py $$< --spef $$(call check_spef,nereid_sova,$(1)) --pair-spef $$@ \
+	  --connections $$(COPY_CONNECTIONS)
+
+$$(CHECKS)/copy/view_$(1).log: $$(call copy_inputs_view,$(1)) $$(nereid_sova_SDC) FORCE
+	@$$(call session_run,$$(call copy_run_view,$(1),$$(CHECKS)/copy/view_$(1).rpt),$$@)
+
+$$(CHECKS)/copy/netlist_$(1).log: $$(call copy_inputs_netlist,$(1)) $$(nereid_sova_SDC) FORCE
+	@$$(call session_run,$$(call copy_run_netlist,$(1),$$(CHECKS)/copy/netlist_$(1).rpt),$$@)
+endef
+$(foreach corner,$(COPY_CORNERS),$(eval $(call copy_corner,$(corner))))
 
 .PHONY: copy-timing copy-timing-test
-copy-timing: $(foreach corner,$(COPY_CORNERS),$(CHECKS)/copy/$(corner).log)
+copy-timing: $(foreach kind,$(COPY_KINDS),$(foreach corner,$(COPY_CORNERS),$(CHECKS)/copy/$(kind)_$(corner).log))
 	@$(call session_verdicts,$^)
 
-# The check must fail on a copy of the slow view whose clock-to-output arcs
-# of one bus pin are 400 ps slower, and on a pair with one input left open
-copy-timing-test: $(COPY_PAIR) $(call liberty_view,nereid_sova,slow) scripts/plant.py
+# The check must fail 1 ps past each edge of the window that it reported
+# for this build, at every corner. Both edges are moved in one session,
+# since they are separate cases.
+copy_margin = $$(sed -n 's/^margin $(1) $(2): the east clock may arrive up to \([0-9.]*\) ps later (hold) and \([0-9.]*\) ps earlier (setup)$$/$(3)/p' $(CHECKS)/copy/$(1)_$(2).log)
+copy_past = $$(awk "BEGIN { print $(1) + 1 }")
+
+$(CHECKS)/copy-test/edge_%.log: $(CHECKS)/copy/%.log FORCE
+	@mkdir -p $(dir $@)
+	@hold=$(call copy_margin,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),\1); \
+	setup=$(call copy_margin,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),\2); \
+	if [ -z "$$hold" ] || [ -z "$$setup" ]; then \
+	  echo "FAIL copy edges $*: no margin line in $<" > $@; echo 1 > $(basename $@).code; exit 0; fi; \
+	later=$(call copy_past,$$hold); earlier=$(call copy_past,$$setup); \
+	$(call session_run,$(call copy_run_$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(basename $@).rpt) \
+	  COPY_LATER=$$later COPY_EARLIER=$$earlier,$@); \
+	echo "window edges $*: hold margin $$hold ps and setup margin $$setup ps, run at $$later ps later and $$earlier ps earlier" >> $@
+
+copy_edge_runs = $(foreach kind,$(COPY_KINDS),$(foreach corner,$(COPY_CORNERS),$(kind)_$(corner)))
+
+copy-timing-test: $(COPY_PAIR) $(call liberty_view,nereid_sova,slow) scripts/plant.py \
+  $(foreach run,$(copy_edge_runs),$(CHECKS)/copy-test/edge_$(run).log)
 	@mkdir -p $(CHECKS)/copy-test
 	$(PYTHON) scripts/plant.py liberty-delay --pin '$(COPY_PLANT_PIN)' $(call liberty_view,nereid_sova,slow) \
 	  $(CHECKS)/copy-test/nereid_sova_slow.lib
-	! $(call copy_session,slow,$(CHECKS)/copy-test/nereid_sova_slow.lib,$(COPY_PAIR),$(CHECKS)/copy-test/slow.rpt) \
+	! $(call copy_session,view,slow,$(CHECKS)/copy-test/slow.rpt,$(call copy_view_inputs,$(CHECKS)/copy-test/nereid_sova_slow.lib,$(COPY_PAIR))) \
 	  > $(CHECKS)/copy-test/slow.log 2>&1
-	grep -F 'FAIL copy setup slow, same edge: ' $(CHECKS)/copy-test/slow.log | grep -F 'copy_west/$(COPY_PLANT_PIN) to '
+	grep -F 'FAIL copy setup view slow, same edge: ' $(CHECKS)/copy-test/slow.log | grep -F '(copy_west/$(COPY_PLANT_PIN) to '
 	$(PYTHON) scripts/plant.py pair-open $(COPY_PAIR) $(CHECKS)/copy-test/open_pair.v
-	! $(call copy_session,slow,$(call liberty_view,nereid_sova,slow),$(CHECKS)/copy-test/open_pair.v,$(CHECKS)/copy-test/open.rpt) \
+	! $(call copy_session,view,slow,$(CHECKS)/copy-test/open.rpt,$(call copy_view_inputs,$(call liberty_view,nereid_sova,slow),$(CHECKS)/copy-test/open_pair.v)) \
 	  > $(CHECKS)/copy-test/open.log 2>&1
-	grep '^FAIL copy connections slow: 1282 ' $(CHECKS)/copy-test/open.log
-	grep '^FAIL copy setup slow, same edge: 1282 of 1283 ' $(CHECKS)/copy-test/open.log
-	grep '^FAIL copy hold slow, same edge: 1282 of 1283 ' $(CHECKS)/copy-test/open.log
-	@echo "copy-to-copy timing failed on the slow pin and the open input, as it must"
+	grep '^FAIL copy connections view slow: 1282 ' $(CHECKS)/copy-test/open.log
+	grep '^FAIL copy setup view slow, same edge: 1282 of 1283 ' $(CHECKS)/copy-test/open.log
+	grep '^FAIL copy hold view slow, same edge: 1282 of 1283 ' $(CHECKS)/copy-test/open.log
+	head -c 40000000 $(call check_spef,nereid_sova,slow) > $(CHECKS)/copy-test/cut.spef
+	! $(PYTHON) scripts/copy_netlists.py $(call check_netlist,nereid_sova) --spef $(CHECKS)/copy-test/cut.spef \
+	  --pair-spef $(CHECKS)/copy-test/cut_pair.spef > $(CHECKS)/copy-test/cut.log 2>&1
+	grep '^FAIL copy netlists: ' $(CHECKS)/copy-test/cut.log
+	@status=0; for run in $(copy_edge_runs); do \
+	  log=$(CHECKS)/copy-test/edge_$$run.log; kind=$${run%_*}; corner=$${run#*_}; \
+	  grep '^window edges ' $$log || { echo "FAIL copy edges $$run: no session ran, see $$log"; status=1; continue; }; \
+	  grep -E "^FAIL copy setup $$kind $$corner, east clock [0-9.]+ ps earlier: " $$log || status=1; \
+	  grep -E "^FAIL copy hold $$kind $$corner, east clock [0-9.]+ ps later: " $$log || status=1; \
+	  grep -E "^PASS copy (setup|hold) $$kind $$corner, same edge: " $$log | wc -l | grep -qx 2 || status=1; \
+	done; exit $$status
+	@echo "copy-to-copy timing failed on the slow pin, the open input, the cut parasitics and 1 ps past each window edge, as it must"
