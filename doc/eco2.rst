@@ -63,7 +63,7 @@ do not end on a scan input, as the account of the change said.
 Method
 ------
 
-Each bus input keeps as many of its hold buffers as it needs for 14 ps of
+Each bus input keeps as many of its hold buffers as it needs for 10 ps of
 hold at FF, as the plan estimates it, and gives up the rest. This turns the hold that the block does
 not need into setup at SS, at about 2.3 ps of setup for each picosecond of
 hold. The block's own hold check at FF, with its 0 ps minimum input delay
@@ -76,7 +76,8 @@ are.
    reference pin, as in each sign-off session. For each bus input it walks
    the line of buffers and inverters from the port to its stage A register
    and takes hold buffers out, largest first, as long as the port keeps
-   14 ps of hold by the buffers' fastest delays. The result is committed as
+   10 ps of hold by the buffers' fastest delays. A port listed in
+   ``eco/eco2_whole.txt``, with its reason, keeps all its buffers. The result is committed as
    ``eco/eco2_plan.tsv``, and ``make eco2-plan-check`` must write the same
    file again.
 2. ``eco/eco2.tcl`` reads release 1.1's ``6_final.odb``, checks that each
@@ -91,10 +92,10 @@ are.
    SPEF, and every trimmed port must keep 5 ps of hold. ``eco2-equiv``
    proves the final netlist against release 1.1's patched RTL.
 
-The 14 ps kept at FF covers the change in the joined nets' wires, which the
-plan cannot see, and the 5 ps that ``eco2-hold`` asks for. The first run,
-with 10 ps kept, measured that change (see below). No margin is kept for
-the extraction, because the plan and sign-off read the same parasitics.
+The 10 ps kept at FF covers most of the change in the joined nets' wires,
+which the plan cannot see, above the 5 ps that ``eco2-hold`` asks for. The
+runs below measured that change. No margin is kept for the extraction,
+because the plan and sign-off read the same parasitics.
 
 Other candidates were set aside. Delay cells with a flatter SS to FF ratio
 are the kit's HB cells, which the platform bars (``*xp*``), and any swap
@@ -166,4 +167,34 @@ Setup margin at SS, equal clocks   71 ps      ``smp_in_data[357]`` and ``smp_in_
 Hold margin at FF, equal clocks    82 ps      ``smp_in_data[127]`` (82.3 ps) on release
                                               1.1's check
 Middle of the window               +6 ps      the receiving clock may come later by more
+=================================  =========  ==============================================
+
+Second run and the third plan
+-----------------------------
+
+The second run removed the 1,257 buffers of the second plan in one routing
+attempt, with no violation. Its trimmed ports came out from 15.4 ps below
+the plan's estimate to 37.8 ps above it (2.3 ps above at the median).
+``smp_in_data[5]`` kept 0.8 ps where the plan expected 16.2 ps, so the
+check failed again. That port lost ``hold32118``, which sat between the
+large first buffer of its line (34 ps at FF, on a long wire) and the rest.
+Once it was gone the first buffer drove a shorter, direct wire and became
+much faster, which the buffer's own delay does not show. In the first run
+the same port lost that first buffer instead and kept 10.8 ps.
+
+A larger keep does not bound such a change, so the third plan goes back to
+the first plan's 10 ps, whose outcome is known port by port, and keeps the
+one port that fell short there whole. Its figures, before the third run:
+
+=================================  =========  ==============================================
+Figure                             Planned    From
+=================================  =========  ==============================================
+Hold buffers removed               1,398      the first plan without the two buffers of
+                                              ``rel_in_data[119]``, on 1,248 lines
+Cells added, cells moved           0, 0
+Nets routed again                  at most    one joined net for each removed buffer, and
+                                   2,796      the 1,398 removed output nets
+Worst hold of a trimmed port, FF   7.3 ps     ``rel_in_data[535]``, as in the first run
+Setup margin at SS, equal clocks   71 ps      as in the first plan
+Hold margin at FF, equal clocks    78 ps      as in the first plan, on release 1.1's check
 =================================  =========  ==============================================
