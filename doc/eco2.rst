@@ -76,8 +76,8 @@ are.
    reference pin, as in each sign-off session. For each bus input it walks
    the line of buffers and inverters from the port to its stage A register
    and takes hold buffers out, largest first, as long as the port keeps
-   10 ps of hold by the buffers' fastest delays. A port listed in
-   ``eco/eco2_whole.txt``, with its reason, keeps all its buffers. The result is committed as
+   10 ps of hold by the buffers' fastest delays. The buffers listed in
+   ``eco/eco2_kept.txt``, each with its reason, stay. The result is committed as
    ``eco/eco2_plan.tsv``, and ``make eco2-plan-check`` must write the same
    file again.
 2. ``eco/eco2.tcl`` reads release 1.1's ``6_final.odb``, checks that each
@@ -197,4 +197,39 @@ Nets routed again                  at most    one joined net for each removed bu
 Worst hold of a trimmed port, FF   7.3 ps     ``rel_in_data[535]``, as in the first run
 Setup margin at SS, equal clocks   71 ps      as in the first plan
 Hold margin at FF, equal clocks    78 ps      as in the first plan, on release 1.1's check
+=================================  =========  ==============================================
+
+Third run and the fourth plan
+-----------------------------
+
+The third run removed the 1,398 buffers of the third plan in one routing
+attempt, with no violation, and every trimmed port kept 7.6 ps of hold or
+more at FF (``rel_in_data[535]``, against 7.3 ps expected). The corrected
+copy-to-copy check, on the two copies' netlists, then gave a setup margin
+at SS of 37.4 ps on ``smp_in_data[357]``, against 72.7 ps on the next
+connection, and a hold margin at FF of 78.3 ps. The plan had taken that
+port's second hold buffer, ``hold39544``, which drives the stage A register.
+Without it the rebuffer in front drives the register's input over the long
+wire, the slower transition raised the register's setup time from 32.6 to
+55.9 ps, and the margin gained only 16 ps for the buffer's 52 ps.
+
+The fourth plan keeps ``hold39544`` (``eco/eco2_kept.txt``) and takes the
+port's first hold buffer, ``hold38252``, which sits between two rebuffers a
+few microns apart, instead. Every other port is planned as in the third
+plan. Its figures, before the fourth run:
+
+=================================  =========  ==============================================
+Figure                             Planned    From
+=================================  =========  ==============================================
+Hold buffers removed               1,398      the third plan with ``hold38252`` in place of
+                                              ``hold39544``
+Cells added, cells moved           0, 0
+Nets routed again                  at most    as in the third plan
+                                   2,796
+Worst hold of a trimmed port, FF   7.6 ps     ``rel_in_data[535]``, as in the third run;
+                                              ``smp_in_data[357]`` about 33 ps
+Setup margin at SS, equal clocks   70 ps      ``smp_in_data[357]`` at 21.1 ps plus about
+                                              50 ps, or ``smp_in_data[615]`` at 72.7 ps
+Hold margin at FF, equal clocks    78 ps      ``smp_in_data[124]``, as in the third run
+Middle of the window               +4 ps      the receiving clock may come later by more
 =================================  =========  ==============================================

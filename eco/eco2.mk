@@ -9,7 +9,7 @@ ECO2_START = $(ECO1_RESULTS)/6_final.odb
 ECO2_PLAN = eco/eco2_plan.tsv
 ECO2_SCRIPTS = eco/eco2_common.tcl constraints/nereid_sova.func.sdc constraints/nereid_sova.flow.sdc
 ECO2_HOLD_KEEP ?= 10
-ECO2_WHOLE = eco/eco2_whole.txt
+ECO2_KEPT = eco/eco2_kept.txt
 ECO2_HOLD_FLOOR ?= 5
 ECO2_TIMING = $(VIEW_FLOW_ARGS) CORNERS=fast ECO_SDC=$(CURDIR)/constraints/nereid_sova.func.sdc
 
@@ -19,11 +19,11 @@ ECO2_TIMING = $(VIEW_FLOW_ARGS) CORNERS=fast ECO_SDC=$(CURDIR)/constraints/nerei
 # The timing steps run in OpenROAD on the open extractor's SPEF, as sign-off
 # times the layout. The check writes the plan again and must find the
 # committed one.
-$(ECO2)/plan.tsv: $(ECO1)/final.def $(ECO1_VIEWS)/nereid_sova.spef eco/eco2_plan.tcl $(ECO2_WHOLE) $(ECO2_SCRIPTS)
+$(ECO2)/plan.tsv: $(ECO1)/final.def $(ECO1_VIEWS)/nereid_sova.spef eco/eco2_plan.tcl $(ECO2_KEPT) $(ECO2_SCRIPTS)
 	mkdir -p $(ECO2)
 	$(ECO2_FLOW) $(ECO2_TIMING) run RUN_SCRIPT=$(CURDIR)/eco/eco2_plan.tcl RUN_LOG_NAME_STEM=eco2_plan \
 	  ECO_START_DEF=$(abspath $(ECO1)/final.def) ECO_SPEF=$(abspath $(ECO1_VIEWS)/nereid_sova.spef) \
-	  ECO_PLAN=$(abspath $@) ECO_HOLD_KEEP=$(ECO2_HOLD_KEEP) ECO_PLAN_WHOLE=$(CURDIR)/$(ECO2_WHOLE)
+	  ECO_PLAN=$(abspath $@) ECO_HOLD_KEEP=$(ECO2_HOLD_KEEP) ECO_PLAN_KEPT=$(CURDIR)/$(ECO2_KEPT)
 	@tail -1 $(nereid_sova_WORK)/logs/asap7/nereid_sova/eco2/eco2_plan.log
 
 .PHONY: eco2-plan eco2-plan-check
@@ -148,3 +148,13 @@ eco2-ci:
 	signoff run signoff/nereid_sova_eco2.toml --only lock -j $(CI_SIGNOFF_THREADS) \
 	  --out $(CI_OUT)/eco2-lock || status=1; \
 	exit $$status
+
+# Picture of the released top
+$(ECO2)/route.png: $(ECO2)/final.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(ECO2_FLOW) $(VIEW_FLOW_ARGS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture_route \
+	  PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@)
+
+doc/images/nereid_sova_eco2_route.png: $(ECO2)/route.png
+	mkdir -p $(dir $@)
+	magick $< -resize $(PICTURE_WIDTH)x -colors 128 $@

@@ -170,18 +170,18 @@ except = [
   "hold38097", "hold38099", "hold38101", "hold38104", "hold38110", "hold38134", "hold38136", "hold38137",
   "hold38147", "hold38152", "hold38153", "hold38157", "hold38164", "hold38165", "hold38194", "hold38201",
   "hold38203", "hold38210", "hold38216", "hold38219", "hold38222", "hold38223", "hold38225", "hold38246",
-  "hold38247", "hold38265", "hold38288", "hold38294", "hold38345", "hold38363", "hold38365", "hold38370",
-  "hold38393", "hold38400", "hold38403", "hold38407", "hold38431", "hold38435", "hold38436", "hold38439",
-  "hold38450", "hold38456", "hold38459", "hold38467", "hold38476", "hold38477", "hold38483", "hold38491",
-  "hold38498", "hold38509", "hold38512", "hold38514", "hold38533", "hold38535", "hold38541", "hold38544",
-  "hold38546", "hold38566", "hold38579", "hold38593", "hold38601", "hold38611", "hold38612", "hold38635",
-  "hold38637", "hold38647", "hold38659", "hold38670", "hold38708", "hold38744", "hold38753", "hold38763",
-  "hold38767", "hold38770", "hold38828", "hold38829", "hold38831", "hold38859", "hold38873", "hold39000",
-  "hold39003", "hold39007", "hold39020", "hold39050", "hold39055", "hold39072", "hold39103", "hold39115",
-  "hold39123", "hold39137", "hold39150", "hold39158", "hold39177", "hold39179", "hold39202", "hold39234",
-  "hold39248", "hold39249", "hold39265", "hold39301", "hold39312", "hold39339", "hold39344", "hold39348",
-  "hold39418", "hold39432", "hold39445", "hold39448", "hold39491", "hold39498", "hold39499", "hold39520",
-  "hold39544", "hold39631", "hold39638", "hold39651", "hold39666", "hold39677", "hold39682", "hold39688",
+  "hold38247", "hold38252", "hold38265", "hold38288", "hold38294", "hold38345", "hold38363", "hold38365",
+  "hold38370", "hold38393", "hold38400", "hold38403", "hold38407", "hold38431", "hold38435", "hold38436",
+  "hold38439", "hold38450", "hold38456", "hold38459", "hold38467", "hold38476", "hold38477", "hold38483",
+  "hold38491", "hold38498", "hold38509", "hold38512", "hold38514", "hold38533", "hold38535", "hold38541",
+  "hold38544", "hold38546", "hold38566", "hold38579", "hold38593", "hold38601", "hold38611", "hold38612",
+  "hold38635", "hold38637", "hold38647", "hold38659", "hold38670", "hold38708", "hold38744", "hold38753",
+  "hold38763", "hold38767", "hold38770", "hold38828", "hold38829", "hold38831", "hold38859", "hold38873",
+  "hold39000", "hold39003", "hold39007", "hold39020", "hold39050", "hold39055", "hold39072", "hold39103",
+  "hold39115", "hold39123", "hold39137", "hold39150", "hold39158", "hold39177", "hold39179", "hold39202",
+  "hold39234", "hold39248", "hold39249", "hold39265", "hold39301", "hold39312", "hold39339", "hold39344",
+  "hold39348", "hold39418", "hold39432", "hold39445", "hold39448", "hold39491", "hold39498", "hold39499",
+  "hold39520", "hold39631", "hold39638", "hold39651", "hold39666", "hold39677", "hold39682", "hold39688",
   "hold39701", "hold39704", "hold39737", "hold39761", "hold39766", "hold39796", "hold39799", "hold39826",
   "hold39849", "hold39850", "hold39852", "hold39873", "hold39879", "hold39892", "hold39937", "hold39973",
   "hold39982", "hold40012", "hold40017", "hold40052", "hold40201", "hold40211", "hold40213", "hold40225",
