@@ -77,12 +77,15 @@ are.
    the line of buffers and inverters from the port to its stage A register
    and takes hold buffers out, largest first, as long as the port keeps
    10 ps of hold by the buffers' fastest delays. The buffers listed in
-   ``eco/eco2_kept.txt``, each with its reason, stay. The result is committed as
+   ``eco/eco2_kept.txt``, each with its reason, stay, and the cells of
+   ``eco/eco2_resize.txt`` are sized up at their own origins. The result is committed as
    ``eco/eco2_plan.tsv``, and ``make eco2-plan-check`` must write the same
    file again.
 2. ``eco/eco2.tcl`` reads release 1.1's ``6_final.odb``, checks that each
    planned buffer is still on its port's line, removes it and connects its
-   loads to its input net. Only those joined nets lose their wires. While
+   loads to its input net. It sizes up the listed cells where fill cells
+   give the extra width. Only the joined nets and the nets of the resized
+   cells lose their wires. While
    the router routes them, the wires of every other signal net are held as
    special wires, as in the release 1.1 ECO, and the whole design is then
    checked for violations. Fill cells take the freed sites.
@@ -230,6 +233,44 @@ Worst hold of a trimmed port, FF   7.6 ps     ``rel_in_data[535]``, as in the th
                                               ``smp_in_data[357]`` about 33 ps
 Setup margin at SS, equal clocks   70 ps      ``smp_in_data[357]`` at 21.1 ps plus about
                                               50 ps, or ``smp_in_data[615]`` at 72.7 ps
+Hold margin at FF, equal clocks    78 ps      ``smp_in_data[124]``, as in the third run
+Middle of the window               +4 ps      the receiving clock may come later by more
+=================================  =========  ==============================================
+
+Fourth run and the fifth plan
+-----------------------------
+
+The fourth run took ``hold38252`` of ``smp_in_data[357]`` in place of
+``hold39544``, and the port's copy setup margin at SS fell to 25.7 ps. That
+buffer sat a few hundred nanometres in front of the second rebuffer and gave
+it a sharp input transition. Without it the second rebuffer took the slow
+transition at the end of the first long wire, and 32 ps slower. Both of the
+port's hold buffers thus restore transitions, and the line's real cost is its
+two BUFx2 rebuffers, each driving about 13 fF of wire.
+
+``smp_in_data[357]`` leaves the west edge in the middle of a tile row. Its
+line runs 62 um north into the north strip, 80 um east along it and 58 um
+south to its stage A register in the spine, since no cell can sit over the
+tile. The fifth plan keeps both of the port's hold buffers and sizes up its
+two rebuffers in place, where fill cells give the extra width:
+``rebuffer29232`` to BUFx4 (LVT) and ``rebuffer29233`` to BUFx6f (LVT).
+Every other port is planned as in the third and fourth plans. Its figures,
+before the fifth run:
+
+=================================  =========  ==============================================
+Figure                             Planned    From
+=================================  =========  ==============================================
+Hold buffers removed               1,397      the third plan without ``hold39544``
+Cells sized up in place            2          the two rebuffers of ``smp_in_data[357]``
+Cells added, cells moved           0, 0
+Nets routed again                  at most    one joined net for each removed buffer, the
+                                   2,798      1,397 removed output nets and the four nets
+                                              of the resized cells
+Worst hold of a trimmed port, FF   7.6 ps     ``rel_in_data[535]``, as in the third run;
+                                              ``smp_in_data[357]`` about 40 ps
+Setup margin at SS, equal clocks   70 ps      ``smp_in_data[615]`` at 72.7 ps, and
+                                              ``smp_in_data[357]`` at 21.1 ps plus about
+                                              60 ps from the two stronger rebuffers
 Hold margin at FF, equal clocks    78 ps      ``smp_in_data[124]``, as in the third run
 Middle of the window               +4 ps      the receiving clock may come later by more
 =================================  =========  ==============================================

@@ -10,6 +10,7 @@ ECO2_PLAN = eco/eco2_plan.tsv
 ECO2_SCRIPTS = eco/eco2_common.tcl constraints/nereid_sova.func.sdc constraints/nereid_sova.flow.sdc
 ECO2_HOLD_KEEP ?= 10
 ECO2_KEPT = eco/eco2_kept.txt
+ECO2_RESIZE = eco/eco2_resize.txt
 ECO2_HOLD_FLOOR ?= 5
 ECO2_TIMING = $(VIEW_FLOW_ARGS) CORNERS=fast ECO_SDC=$(CURDIR)/constraints/nereid_sova.func.sdc
 
@@ -35,19 +36,19 @@ eco2_plan_diff = if diff -q $(1) $(2) > /dev/null; then \
 	  echo "FAIL eco2 plan: $(1) differs from $(2)"; diff $(1) $(2) | head -4; exit 1; \
 	fi
 
-eco2-plan-check: $(ECO2)/plan.tsv $(ECO2_PLAN) eco/eco2_frozen.py signoff/nereid_sova_eco2.toml
+eco2-plan-check: $(ECO2)/plan.tsv $(ECO2_PLAN) $(ECO2_RESIZE) eco/eco2_frozen.py signoff/nereid_sova_eco2.toml
 	@$(call eco2_plan_diff,$(ECO2_PLAN),$(ECO2)/plan.tsv)
-	@$(PYTHON) eco/eco2_frozen.py --check $(ECO2_PLAN) signoff/nereid_sova_eco2.toml
+	@$(PYTHON) eco/eco2_frozen.py --check $(ECO2_PLAN) $(ECO2_RESIZE) signoff/nereid_sova_eco2.toml
 
 # The ECO on the final database of release 1.1, which writes the routed
 # stage of its own flow variant. The finishing steps read release 1.1's flow
 # constraints, as its own did.
-$(ECO2_RESULTS)/5_route.odb: $(ECO2_PLAN) $(ECO2_START) eco/eco2.tcl $(ECO2_SCRIPTS)
+$(ECO2_RESULTS)/5_route.odb: $(ECO2_PLAN) $(ECO2_RESIZE) $(ECO2_START) eco/eco2.tcl $(ECO2_SCRIPTS)
 	mkdir -p $(ECO2_RESULTS) $(ECO2)
 	cp $(ECO1_RESULTS)/1_2_yosys.sdc $(ECO2_RESULTS)/
 	cp $(ECO1_RESULTS)/6_final.sdc $(ECO2_RESULTS)/5_route.sdc
 	$(ECO2_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco2.tcl RUN_LOG_NAME_STEM=eco2 \
-	  ECO_START_ODB=$(abspath $(ECO2_START)) ECO_PLAN=$(CURDIR)/$(ECO2_PLAN)
+	  ECO_START_ODB=$(abspath $(ECO2_START)) ECO_PLAN=$(CURDIR)/$(ECO2_PLAN) ECO_RESIZE=$(CURDIR)/$(ECO2_RESIZE)
 	cp $(nereid_sova_WORK)/reports/asap7/nereid_sova/eco2/eco2_summary.txt $(ECO2)/
 	@cat $(ECO2)/eco2_summary.txt
 
@@ -129,7 +130,7 @@ eco2-checks-test: $(ECO2)/plan.tsv $(ECO2)/final.def $(ECO2_VIEWS)/nereid_sova.s
 	! { $(call eco2_plan_diff,$(ECO2)/checks-test/plan.tsv,$(ECO2)/plan.tsv); } > $(ECO2)/checks-test/plan.log 2>&1
 	grep -q '^FAIL eco2 plan: ' $(ECO2)/checks-test/plan.log
 	sed '0,/"hold[0-9]*", /s///' signoff/nereid_sova_eco2.toml > $(ECO2)/checks-test/nereid_sova_eco2.toml
-	! $(PYTHON) eco/eco2_frozen.py --check $(ECO2_PLAN) $(ECO2)/checks-test/nereid_sova_eco2.toml > $(ECO2)/checks-test/frozen.log
+	! $(PYTHON) eco/eco2_frozen.py --check $(ECO2_PLAN) $(ECO2_RESIZE) $(ECO2)/checks-test/nereid_sova_eco2.toml > $(ECO2)/checks-test/frozen.log
 	grep -q '^FAIL eco2 exceptions: ' $(ECO2)/checks-test/frozen.log
 	! $(MAKE) --no-print-directory eco2-hold ECO2_HOLD_FLOOR=100 ECO2_HOLD_OUT=$(ECO2)/checks-test/hold_run > $(ECO2)/checks-test/hold.log 2>&1
 	grep -q '^FAIL eco2 hold: [0-9]* of [0-9]* trimmed ports under 100 ps' $(ECO2)/checks-test/hold.log

@@ -71,6 +71,47 @@ foreach name $order {
   dict set changed_nets [$input getName] 1
 }
 
+# Sizing in place
+# Each listed cell takes its new cell at the same origin and orientation.
+# The extra width must be covered by fill cells, which make way.
+set resized {}
+set file [open $::env(ECO_RESIZE)]
+foreach line [split [read $file] \n] {
+  if { [regexp {^\s*(#|$)} $line] } {
+    continue
+  }
+  if { ![regexp {^(\S+)\s+(\S+)\s+\S} $line -> name master_name] } {
+    utl::error FLW 950 "eco2: '$line' in [file tail $::env(ECO_RESIZE)] is not a cell, a master and a reason"
+  }
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if { $inst eq "NULL" || $master eq "NULL" } {
+    utl::error FLW 951 "eco2: cell $name or master $master_name of the resize list is not there"
+  }
+  set box [$inst getBBox]
+  set x_max [expr { [$box xMin] + [$master getWidth] }]
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if { $other eq $inst || [$other_box yMin] != [$box yMin] || [$other_box xMin] >= $x_max || [$other_box xMax] <= [$box xMin] } {
+      continue
+    }
+    if { [[$other getMaster] getType] ne "CORE_SPACER" && ![string match FILLER_* [$other getName]] } {
+      utl::error FLW 952 "eco2: $name as $master_name would overlap [$other getName]"
+    }
+    odb::dbInst_destroy $other
+  }
+  $inst swapMaster $master
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+      dict set changed_nets [$net getName] 1
+    }
+  }
+  lappend resized $name
+}
+close $file
+utl::info FLW 953 "eco2: [llength $resized] cells sized up in place"
+
 # Held wires
 # The detailed router moves sound wires to make way for new ones, so while
 # the changed nets route, the wires of every other signal net are held as
@@ -206,6 +247,7 @@ set summary [open $::env(REPORTS_DIR)/eco2_summary.txt w]
 puts $summary [format "%-22s %d" ports_trimmed [dict size $planned]]
 puts $summary [format "%-22s %d" cells_removed [llength $order]]
 puts $summary [format "%-22s %d" cells_added 0]
+puts $summary [format "%-22s %d" cells_resized [llength $resized]]
 puts $summary [format "%-22s %d" nets_removed $nets_removed]
 puts $summary [format "%-22s %d" nets_rerouted $rerouted]
 puts $summary [format "%-22s %d" route_attempts $attempts]

@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-"""Sign-off exceptions of the release 1.2 ECO: the [frozen] except list of signoff/nereid_sova_eco2.toml, from the plan."""
+"""Sign-off exceptions of the release 1.2 ECO: the [frozen] except list of signoff/nereid_sova_eco2.toml, from the plan and the resize list."""
 
 import argparse
 import re
 import sys
 
-BEGIN = "# Removed cells, written by eco/eco2_frozen.py from eco/eco2_plan.tsv"
-END = "# End of the removed cells"
+BEGIN = "# Removed and resized cells, written by eco/eco2_frozen.py from eco/eco2_plan.tsv and eco/eco2_resize.txt"
+END = "# End of the removed and resized cells"
 
 
 def fail(message):
@@ -28,7 +28,20 @@ def planned_cells(path):
         fail(f"{path} lists no cell")
     if len(set(cells)) != len(cells):
         fail(f"{path} lists a cell twice")
-    return sorted(cells, key=lambda name: (len(name), name))
+    return cells
+
+
+def resized_cells(path):
+    cells = []
+    with open(path) as listing:
+        for line in listing:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) < 3:
+                fail(f"{path}: line {line.strip()!r} is not a cell, a master and a reason")
+            cells.append(fields[0])
+    return cells
 
 
 def block(cells):
@@ -42,11 +55,15 @@ def block(cells):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("plan")
+    parser.add_argument("resize")
     parser.add_argument("config")
     parser.add_argument("--check", action="store_true", help="fail if the configuration's list is not the plan's")
     args = parser.parse_args()
 
-    cells = planned_cells(args.plan)
+    cells = planned_cells(args.plan) + resized_cells(args.resize)
+    if len(set(cells)) != len(cells):
+        fail("a cell is both removed and resized")
+    cells = sorted(cells, key=lambda name: (len(name), name))
     text = open(args.config).read()
     pattern = re.compile(re.escape(BEGIN) + r".*?" + re.escape(END), re.DOTALL)
     found = pattern.findall(text)
@@ -55,8 +72,8 @@ def main():
     wanted = block(cells)
     if args.check:
         if found[0] != wanted:
-            fail(f"the except list of {args.config} is not the {len(cells)} cells of {args.plan}")
-        print(f"PASS eco2 exceptions: {args.config} excepts exactly the {len(cells)} planned cells")
+            fail(f"the except list of {args.config} is not the {len(cells)} cells of {args.plan} and {args.resize}")
+        print(f"PASS eco2 exceptions: {args.config} excepts exactly the {len(cells)} removed and resized cells")
         return
     with open(args.config, "w") as config:
         config.write(pattern.sub(lambda match: wanted, text))

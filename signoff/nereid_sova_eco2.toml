@@ -14,13 +14,14 @@ def = "$build/eco2/final.def"
 gds = "$build/eco2/final.gds"
 
 # Against release 1.1's final top. The exceptions are the hold buffers of
-# the plan (eco/eco2_plan.tsv), which the ECO removes. No cell is added or
-# moved, so the clock tree keeps every cell.
+# the plan (eco/eco2_plan.tsv), which the ECO removes, and the two rebuffers
+# of eco/eco2_resize.txt, which it sizes up at their own origins. No cell is
+# added or moved, so the clock tree keeps every cell.
 [frozen]
 start = "$build/eco1/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the ECO removes the planned hold buffers from the bus input lines and joins each one's input and output nets; every other cell stays where it is"
-# Removed cells, written by eco/eco2_frozen.py from eco/eco2_plan.tsv
+reason = "the ECO removes the planned hold buffers from the bus input lines and joins each one's input and output nets, and sizes up two rebuffers of smp_in_data[357] in place; every other cell stays where it is"
+# Removed and resized cells, written by eco/eco2_frozen.py from eco/eco2_plan.tsv and eco/eco2_resize.txt
 except = [
   "hold31304", "hold31307", "hold31309", "hold31313", "hold31315", "hold31316", "hold31318", "hold31321",
   "hold31323", "hold31324", "hold31326", "hold31333", "hold31351", "hold31352", "hold31355", "hold31357",
@@ -170,35 +171,35 @@ except = [
   "hold38097", "hold38099", "hold38101", "hold38104", "hold38110", "hold38134", "hold38136", "hold38137",
   "hold38147", "hold38152", "hold38153", "hold38157", "hold38164", "hold38165", "hold38194", "hold38201",
   "hold38203", "hold38210", "hold38216", "hold38219", "hold38222", "hold38223", "hold38225", "hold38246",
-  "hold38247", "hold38252", "hold38265", "hold38288", "hold38294", "hold38345", "hold38363", "hold38365",
-  "hold38370", "hold38393", "hold38400", "hold38403", "hold38407", "hold38431", "hold38435", "hold38436",
-  "hold38439", "hold38450", "hold38456", "hold38459", "hold38467", "hold38476", "hold38477", "hold38483",
-  "hold38491", "hold38498", "hold38509", "hold38512", "hold38514", "hold38533", "hold38535", "hold38541",
-  "hold38544", "hold38546", "hold38566", "hold38579", "hold38593", "hold38601", "hold38611", "hold38612",
-  "hold38635", "hold38637", "hold38647", "hold38659", "hold38670", "hold38708", "hold38744", "hold38753",
-  "hold38763", "hold38767", "hold38770", "hold38828", "hold38829", "hold38831", "hold38859", "hold38873",
-  "hold39000", "hold39003", "hold39007", "hold39020", "hold39050", "hold39055", "hold39072", "hold39103",
-  "hold39115", "hold39123", "hold39137", "hold39150", "hold39158", "hold39177", "hold39179", "hold39202",
-  "hold39234", "hold39248", "hold39249", "hold39265", "hold39301", "hold39312", "hold39339", "hold39344",
-  "hold39348", "hold39418", "hold39432", "hold39445", "hold39448", "hold39491", "hold39498", "hold39499",
-  "hold39520", "hold39631", "hold39638", "hold39651", "hold39666", "hold39677", "hold39682", "hold39688",
-  "hold39701", "hold39704", "hold39737", "hold39761", "hold39766", "hold39796", "hold39799", "hold39826",
-  "hold39849", "hold39850", "hold39852", "hold39873", "hold39879", "hold39892", "hold39937", "hold39973",
-  "hold39982", "hold40012", "hold40017", "hold40052", "hold40201", "hold40211", "hold40213", "hold40225",
-  "hold40227", "hold40228", "hold40230", "hold40387", "hold40398", "hold41924", "hold41937", "hold41938",
-  "hold41943", "hold41944", "hold41955", "hold41957", "hold41972", "hold41984", "hold42001", "hold42002",
-  "hold42008", "hold42027", "hold42029", "hold42031", "hold42120", "hold42122", "hold42128", "hold42147",
-  "hold42152", "hold42184", "hold42185", "hold42217", "hold42278", "hold42293", "hold42304", "hold42309",
-  "hold42327", "hold42341", "hold42374", "hold42493", "hold42535", "hold42555", "hold42586", "hold42652",
-  "hold42661", "hold42673", "hold42715", "hold42723", "hold42737", "hold42747", "hold42757", "hold42819",
-  "hold42821", "hold42824", "hold42884", "hold42935", "hold42939", "hold42941", "hold42945", "hold42952",
-  "hold42993", "hold43031", "hold43052", "hold43144", "hold43224", "hold43292", "hold43580", "hold43585",
-  "hold43603", "hold43607", "hold43610", "hold43623", "hold43625", "hold43698", "hold43704", "hold43710",
-  "hold43722", "hold43741", "hold43753", "hold43755", "hold43757", "hold43786", "hold43791", "hold43801",
-  "hold43803", "hold43814", "hold43816", "hold43944", "hold43952", "hold43968", "hold43978", "hold43979",
-  "hold43981", "hold43996", "hold44000", "hold44002", "hold44037", "hold44056",
+  "hold38247", "hold38265", "hold38288", "hold38294", "hold38345", "hold38363", "hold38365", "hold38370",
+  "hold38393", "hold38400", "hold38403", "hold38407", "hold38431", "hold38435", "hold38436", "hold38439",
+  "hold38450", "hold38456", "hold38459", "hold38467", "hold38476", "hold38477", "hold38483", "hold38491",
+  "hold38498", "hold38509", "hold38512", "hold38514", "hold38533", "hold38535", "hold38541", "hold38544",
+  "hold38546", "hold38566", "hold38579", "hold38593", "hold38601", "hold38611", "hold38612", "hold38635",
+  "hold38637", "hold38647", "hold38659", "hold38670", "hold38708", "hold38744", "hold38753", "hold38763",
+  "hold38767", "hold38770", "hold38828", "hold38829", "hold38831", "hold38859", "hold38873", "hold39000",
+  "hold39003", "hold39007", "hold39020", "hold39050", "hold39055", "hold39072", "hold39103", "hold39115",
+  "hold39123", "hold39137", "hold39150", "hold39158", "hold39177", "hold39179", "hold39202", "hold39234",
+  "hold39248", "hold39249", "hold39265", "hold39301", "hold39312", "hold39339", "hold39344", "hold39348",
+  "hold39418", "hold39432", "hold39445", "hold39448", "hold39491", "hold39498", "hold39499", "hold39520",
+  "hold39631", "hold39638", "hold39651", "hold39666", "hold39677", "hold39682", "hold39688", "hold39701",
+  "hold39704", "hold39737", "hold39761", "hold39766", "hold39796", "hold39799", "hold39826", "hold39849",
+  "hold39850", "hold39852", "hold39873", "hold39879", "hold39892", "hold39937", "hold39973", "hold39982",
+  "hold40012", "hold40017", "hold40052", "hold40201", "hold40211", "hold40213", "hold40225", "hold40227",
+  "hold40228", "hold40230", "hold40387", "hold40398", "hold41924", "hold41937", "hold41938", "hold41943",
+  "hold41944", "hold41955", "hold41957", "hold41972", "hold41984", "hold42001", "hold42002", "hold42008",
+  "hold42027", "hold42029", "hold42031", "hold42120", "hold42122", "hold42128", "hold42147", "hold42152",
+  "hold42184", "hold42185", "hold42217", "hold42278", "hold42293", "hold42304", "hold42309", "hold42327",
+  "hold42341", "hold42374", "hold42493", "hold42535", "hold42555", "hold42586", "hold42652", "hold42661",
+  "hold42673", "hold42715", "hold42723", "hold42737", "hold42747", "hold42757", "hold42819", "hold42821",
+  "hold42824", "hold42884", "hold42935", "hold42939", "hold42941", "hold42945", "hold42952", "hold42993",
+  "hold43031", "hold43052", "hold43144", "hold43224", "hold43292", "hold43580", "hold43585", "hold43603",
+  "hold43607", "hold43610", "hold43623", "hold43625", "hold43698", "hold43704", "hold43710", "hold43722",
+  "hold43741", "hold43753", "hold43755", "hold43757", "hold43786", "hold43791", "hold43801", "hold43803",
+  "hold43814", "hold43816", "hold43944", "hold43952", "hold43968", "hold43978", "hold43979", "hold43981",
+  "hold43996", "hold44000", "hold44002", "hold44037", "hold44056", "rebuffer29232", "rebuffer29233",
 ]
-# End of the removed cells
+# End of the removed and resized cells
 
 # The ECO's own targets, from the plan before its first run
 [[goal]]
@@ -207,17 +208,18 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 1398
+max = 1397
 
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 # Nets routed again: at most one joined net for each removed buffer, and the
-# 1,398 removed output nets, which signoff counts among the rerouted ones
+# 1,397 removed output nets, which signoff counts among the rerouted ones,
+# and the four nets of the two resized rebuffers
 [[goal]]
 figure = "nets_rerouted"
-max = 2796
+max = 2798
 
 [[mode]]
 name = "func"
