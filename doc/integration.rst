@@ -12,14 +12,20 @@ after the equalizer sent it (102 cycles at COPIES = 4). Every copy inserts at
 the same latency relative to its own inputs, so the position of a copy in the
 row does not matter.
 
-Figures on this page come from the run of release 1.1, release-3 (see
-``runs/``), unless another run is named. Release 1.1 is release 1.0's tile
-and an ECO of release 1.0's top that makes the error counters saturate.
-Nothing changes at the pins, and the top's views are issued again from the
-ECO's layout: its LEF is byte for byte release 1.0.1's, and its Liberty
-views were written anew and checked against the ECO layout. A chip that
-integrated release 1.0.1 takes the new GDS, netlist, Liberty, SPEF and SDC
-of the top and keeps everything else.
+Figures on this page come from the run of release 1.2, release-4 (see
+``runs/``), unless another run is named. Release 1.2 is release 1.1 with a
+second ECO on its top, which takes 1,397 surplus hold buffers off the bus
+input paths and sizes up two rebuffers, so that neighbouring copies
+tolerate a wider difference in clock arrival (see Between two abutted
+copies). That window is an interface change. Between copies the hold margin falls
+from release 1.1's 99 ps to 78.2 ps at FF. At every copy's west edge,
+including the first copy's, which the equalizer drives, the bus inputs keep
+6.9 ps or more of hold at FF beyond the constraints' 0 ps minimum input
+delay, where release 1.1 kept 17.3 ps or more. The function, the pins, the LEF (byte for byte release
+1.0.1's) and the tile are as in release 1.1. Release 1.1 is release 1.0's
+tile and an ECO of release 1.0's top that makes the error counters
+saturate. A chip that integrated release 1.1 takes the new GDS, netlist,
+Liberty, SPEF and SDC of the top and keeps everything else.
 
 Hand-off views
 ==============
@@ -175,34 +181,80 @@ clock check of the top, which times the tiles through their views. The bus
 port budgets of 250 ps count from that mean arrival, and the bus stage flops
 stay within the specification's 35 ps of it at every corner.
 
-Between two abutted copies, the check ``make copy-timing`` times every one
-of the 1,283 bus connections through the hand-off Liberty views at SS, TT
-and FF. It uses propagated clocks, the constraints' period, uncertainty
-(21 ps setup, 10 ps hold) and 5% cell derates, 20 ps of transition on the
-clock pins, and each output loaded by its partner input. The chip must keep
-the clock arrival at neighbouring copies within 15 ps of each other, and
-the check times that difference both ways and fails on any negative slack.
-In release-3 it leaves:
+Between two abutted copies
+--------------------------
 
-==========================================  ========  ========  ========
-Worst slack                                 SS        TT        FF
-==========================================  ========  ========  ========
-setup, clocks equal                         21.2 ps   225.9 ps  336.9 ps
-setup, receiving clock 15 ps earlier        6.2 ps    210.9 ps  321.9 ps
-hold, clocks equal                          222.0 ps  146.8 ps  99.4 ps
-hold, receiving clock 15 ps later           207.0 ps  131.8 ps  84.4 ps
-==========================================  ========  ========  ========
+Each copy's ``clk`` pin has its own arrival from the chip's clock tree. On
+the bus boundary the receiving (east) copy's clock may arrive earlier than
+the sending (west) copy's by at most the setup margin below, and later by at
+most the hold margin, at every corner. Both margins count from the arrival
+at the two ``clk`` pins, with the macro's own clock trees, the constraints'
+uncertainty (21 ps setup, 10 ps hold) and the 5% derates on cells and wires
+inside both copies already taken. The chip adds its own tree's skew, jitter
+and on-chip variation between the two pins to the difference it must hold
+within the window. Release 1.2 (run release-4) gives:
 
-The setup path at SS and TT runs from ``smp_out_data[357]`` to the next
-copy's ``smp_in_data[357]``, and the hold path at FF from
-``smp_out_data[127]`` to ``smp_in_data[127]``. The margins allow the
-receiving copy's clock to arrive at most 21.2 ps before the sending copy's
-(setup at SS) and at most 99.4 ps after it (hold at FF), against 21.3 ps
-and 99.7 ps in release 1.0.1. Release 1.0's notes
-gave 108.1 ps and 103.6 ps, read with ideal clocks and without the derates
-or uncertainty by a script that was not kept. With ideal clocks the timer
-leaves the views' own clock insertion out of the arcs, which made the setup
-margin look about 118 ps larger.
+======  ==========================  ==========================
+Corner  Receiving clock earlier     Receiving clock later
+        (setup margin)              (hold margin)
+======  ==========================  ==========================
+SS      73.0 ps                     193.7 ps
+TT      242.3 ps                    119.0 ps
+FF      334.8 ps                    78.2 ps
+======  ==========================  ==========================
+
+So at every corner the receiving copy's clock may arrive up to 73.0 ps
+earlier or up to 78.2 ps later than its western neighbour's, and the middle
+of the window lies 2.6 ps towards a later receiving clock. Release 1.1
+allowed 21.2 ps earlier and 99.4 ps later (as read then on the views, 21.1
+and 99.1 ps on the netlists), and its notes asked the chip for 15 ps.
+
+The setup margin at SS is set by ``smp_out_data[486]`` to the next copy's
+``smp_in_data[486]``, and the hold margin at FF by ``smp_out_data[124]`` to
+``smp_in_data[124]``. Their parts, in ps:
+
+===================================  =====================  =====================
+Part                                 Setup at SS            Hold at FF
+===================================  =====================  =====================
+Sending copy's clock, pin to flop    524.4 (derate +25.0)   301.5 (derate -15.9)
+Receiving copy's clock, pin to flop  459.5 (derate -24.2)   337.7 (derate +16.1)
+Hold buffers, receiving copy         64.0 (one)             69.8 (four)
+Other cells, both copies             370.9 (six)            51.6 (two)
+Wire, both copies                    77.8                   6.8
+Library setup or hold time           33.3                   3.9
+Uncertainty                          21.0                   10.0
+Margin                               73.0                   78.2
+===================================  =====================  =====================
+
+The derates on the two copies' clock trees take 49.2 ps of the setup margin
+at SS and 32.0 ps of the hold margin at FF, because the two trees share no
+cell. ``smp_in_data[486]`` keeps its one hold buffer, since without it the
+port would keep about 7 ps of its own hold at FF, under the 10 ps that the
+ECO keeps. ``smp_in_data[124]`` kept four of its five hold buffers and has
+12.2 ps of its own hold at FF, and the sending copy's short output path adds
+the rest of the margin.
+
+The check, ``make copy-timing``, joins two copies of the top's final
+netlist and sign-off's parasitics into one flat design, each of the 1,283
+bus connections one net that holds both copies' wires with the pins joined
+without wire. It times every connection at SS, TT and FF with propagated
+clocks, 20 ps of transition on the ``clk`` pins, the constraints' period,
+uncertainty and derates, and 50 ps of arrival difference each way, and it
+fails on any negative slack. Run 1 ps past either edge of the window above,
+it fails, which ``make copy-timing-test`` shows at every corner.
+
+A chip that times these connections through the hand-off Liberty views
+instead reads single connections up to 8.8 ps more hold slack and 1.9 ps
+more setup slack than the netlists give, since each view arc may differ
+from the layout by up to 3% and the receiving pin becomes a lumped
+capacitance. The worst connections agreed within 0.9 ps on release 1.1.
+Time copy-to-copy paths on the hand-off netlist and SPEF, or keep 9 ps of
+hold and 2 ps of setup in hand when using the views.
+
+The first copy's west inputs and the last copy's east outputs face the
+equalizer and the FEC, not a copy. Their budgets are the constraints' 250 ps
+from the mean clock arrival at the macro's registers, with 0 ps minimum
+input and output delay, as in earlier releases.
 
 ``pclk`` reaches its registers in 100.4 ps at SS in the view.
 
@@ -436,9 +488,7 @@ The following was not checked, or only in part:
   (``g_tile[2].u_colport.queue_head[1]`` to ``wd_in[19]``).
 * The SRAMs have no layout in the macro's GDS, so DRC and LVS did not see
   them. The chip must merge the memories.
-* The timing between abutted copies rests on the views alone. It assumes
-  that the abutted pins join without wire and that the chip holds the
-  clocks of neighbouring copies within 15 ps. A chip clock with a larger
-  difference is not covered.
+* The timing between abutted copies assumes that the abutted pins join
+  without wire, and it covers the window above and no wider difference.
 * Margins are small: the flat skew of 110.4 ps at SS leaves 9.6 ps below the
   specification's 120 ps, and hold at FF has 8.8 ps in the tile and flat.
