@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-"""Sign-off exceptions of the release 1.2 ECO: the [frozen] except list of signoff/nereid_sova_eco2.toml, from the plan and the resize list."""
+"""Sign-off exceptions of the release 1.2 ECO: the [frozen] except list of signoff/nereid_sova_eco2.toml, from the plan."""
 
 import argparse
 import re
 import sys
 
-BEGIN = "# Removed and resized cells, written by eco/eco2_frozen.py from eco/eco2_plan.tsv and eco/eco2_resize.txt"
-END = "# End of the removed and resized cells"
+BEGIN = "# Removed cells, written by eco/eco2_frozen.py from eco/eco2_plan.tsv"
+END = "# End of the removed cells"
 
 
 def fail(message):
@@ -60,9 +60,9 @@ def main():
     parser.add_argument("--check", action="store_true", help="fail if the configuration's list is not the plan's")
     args = parser.parse_args()
 
-    cells = planned_cells(args.plan) + resized_cells(args.resize)
-    if len(set(cells)) != len(cells):
-        fail("a cell is both removed and resized")
+    cells = planned_cells(args.plan)
+    if set(cells) & set(resized_cells(args.resize)):
+        fail(f"a cell of {args.resize} is also removed by {args.plan}")
     cells = sorted(cells, key=lambda name: (len(name), name))
     text = open(args.config).read()
     pattern = re.compile(re.escape(BEGIN) + r".*?" + re.escape(END), re.DOTALL)
@@ -72,8 +72,8 @@ def main():
     wanted = block(cells)
     if args.check:
         if found[0] != wanted:
-            fail(f"the except list of {args.config} is not the {len(cells)} cells of {args.plan} and {args.resize}")
-        print(f"PASS eco2 exceptions: {args.config} excepts exactly the {len(cells)} removed and resized cells")
+            fail(f"the except list of {args.config} is not the {len(cells)} cells of {args.plan}")
+        print(f"PASS eco2 exceptions: {args.config} excepts exactly the {len(cells)} removed cells")
         return
     with open(args.config, "w") as config:
         config.write(pattern.sub(lambda match: wanted, text))

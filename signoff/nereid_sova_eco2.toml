@@ -14,14 +14,15 @@ def = "$build/eco2/final.def"
 gds = "$build/eco2/final.gds"
 
 # Against release 1.1's final top. The exceptions are the hold buffers of
-# the plan (eco/eco2_plan.tsv), which the ECO removes, and the two rebuffers
-# of eco/eco2_resize.txt, which it sizes up at their own origins. No cell is
-# added or moved, so the clock tree keeps every cell.
+# the plan (eco/eco2_plan.tsv), which the ECO removes. The two rebuffers of
+# eco/eco2_resize.txt are sized up at their own origins, which frozen
+# placement does not count as a change. No cell is added or moved, so the
+# clock tree keeps every cell.
 [frozen]
 start = "$build/eco1/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the ECO removes the planned hold buffers from the bus input lines and joins each one's input and output nets, and sizes up two rebuffers of smp_in_data[357] in place; every other cell stays where it is"
-# Removed and resized cells, written by eco/eco2_frozen.py from eco/eco2_plan.tsv and eco/eco2_resize.txt
+# Removed cells, written by eco/eco2_frozen.py from eco/eco2_plan.tsv
 except = [
   "hold31304", "hold31307", "hold31309", "hold31313", "hold31315", "hold31316", "hold31318", "hold31321",
   "hold31323", "hold31324", "hold31326", "hold31333", "hold31351", "hold31352", "hold31355", "hold31357",
@@ -197,9 +198,9 @@ except = [
   "hold43607", "hold43610", "hold43623", "hold43625", "hold43698", "hold43704", "hold43710", "hold43722",
   "hold43741", "hold43753", "hold43755", "hold43757", "hold43786", "hold43791", "hold43801", "hold43803",
   "hold43814", "hold43816", "hold43944", "hold43952", "hold43968", "hold43978", "hold43979", "hold43981",
-  "hold43996", "hold44000", "hold44002", "hold44037", "hold44056", "rebuffer29232", "rebuffer29233",
+  "hold43996", "hold44000", "hold44002", "hold44037", "hold44056",
 ]
-# End of the removed and resized cells
+# End of the removed cells
 
 # The ECO's own targets, from the plan before its first run
 [[goal]]
