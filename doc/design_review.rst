@@ -249,3 +249,121 @@ their end (``make eco1-counter-end``).
      - The plan says that the top part's flag is read nowhere and was removed
        by synthesis.
      - none (documentation)
+
+Release 1.2 review
+==================
+
+The review read the requirements, the integration notes with the new
+section on abutted copies and the ECO method (Nereid-SOVA release 1.2 ECO),
+and nothing else. It read them as they stood after the fifth ECO run, before
+the release run, so its figures are those of that trial layout. The fixes
+below went into those documents, the copy-to-copy check and the run record
+release-4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - Every copy carries the same trim, so the first copy's west inputs,
+       which the equalizer drives, keep only 6.9 ps of hold at FF beyond the
+       0 ps minimum input delay, where release 1.1 kept 17.3 ps. The window
+       between copies does not apply there, and a chip that kept release
+       1.1's timing of the equalizer would miss hold by up to about 8 ps,
+       unseen through the views.
+     - high
+     - The notes give the equalizer edge its own figures at each corner,
+       counted from copy 0's ``clk`` pin, with what they include, and ask
+       the chip to time that interface again on the hand-off netlist and
+       SPEF. "Keeps everything else" is gone.
+     - signoff ``slack`` on the top (hold at FF on ``rel_in_data[535]``),
+       ``eco2-hold``
+   * - R4-2
+     - The notes' results, the hand-off and the SDC figures were release
+       1.1's, and the method stopped before the run that was shipped, so no
+       figure showed that the released layout had been signed off.
+     - high
+     - The release run release-4 is recorded, and every figure of the notes
+       comes from it or names its run. The method has the fifth run's
+       outcome.
+     - release-4
+   * - R4-3
+     - The plan's estimate of a port's hold after the change missed by up to
+       15.4 ps, so a rebuild whose router lands differently could leave a
+       port under the floor, and the floor had no stated basis.
+     - medium
+     - ``eco2-hold`` times every trimmed port on the final layout in every
+       ``make signoff``, and a rebuild under the floor fails the release
+       rather than passing silently. Release-4 rebuilt the layout of the
+       fifth run from a clean checkout. The method says that the 5 ps floor
+       is the project's own margin above sign-off's 0 ps, which already
+       holds the 10 ps hold uncertainty.
+     - ``eco2-hold``, ``eco2-checks-test``, signoff ``slack``
+   * - R4-4
+     - The notes published the measured edges (73.0 and 78.2 ps) as the
+       window, with no guard band against a rebuild, while the build checks
+       50 ps, and an earlier run read 72.7 ps on another connection.
+     - medium
+     - The notes guarantee 50 ps each way at every corner, which is what
+       ``make copy-timing`` enforces, and give the measured margins and
+       the worst connection of each corner as information. The 72.7 ps was
+       ``smp_in_data[615]`` in the third and fourth runs, 0.4 ps below the
+       fifth run's figure, from neighbouring wires that were routed again.
+     - ``copy-timing`` at 50 ps, ``copy-timing-test`` 1 ps past each edge
+   * - R4-5
+     - The window's conditions were incomplete: the 20 ps transition on
+       ``clk`` was not a condition, the corners were folded into one pair,
+       the meaning of the uncertainty was not given, the view offsets were
+       release 1.1's, and scan capture was not covered.
+     - medium
+     - The notes state the transition, give the limits by corner, say what
+       the uncertainty stands for and what the chip adds, quote the view
+       offsets measured on release-4 and cover capture at speed.
+     - ``copy-timing`` at each corner; view kind run in release-4
+   * - R4-6
+     - Removing buffers was seen to slow transitions, but only hold at FF
+       and setup between copies were shown; max transition, max capacitance
+       and the block's own setup on the trimmed inputs were not.
+     - medium
+     - The copy check now also fails on any max transition or max
+       capacitance violation over the whole pair, where each output drives
+       its partner's input wire. Sign-off's electrical and slack checks
+       cover each copy alone, and the notes give the bus inputs' own setup
+       at SS.
+     - ``copy-timing`` (``copy limits``), its planted 30 ps limit, signoff
+       ``electrical`` and ``slack``
+   * - R4-7
+     - The window is pairwise, so a chip that steps each copy's clock 40 ps
+       later drifts 120 ps across four copies against the FEC.
+     - low
+     - The notes say that every bus interface is timed between its own two
+       ends: each pair of copies by the window, and the FEC against the last
+       copy's ``clk`` with the output budget. The drift along the lane adds
+       to none of them.
+     - none (documentation)
+   * - R4-8
+     - Several figures disagreed: 5,220 and 5,223 buffers, a path whose
+       parts summed to 15.4 ps and not 21.2 ps, a ratio of 2.45 outside
+       "2.2 to 2.4", a correction of the check that did not appear, an FF
+       setup figure that fell, and "only removes cells" beside two resized
+       cells.
+     - low
+     - Each is corrected or explained in the method: the two counts come
+       from two walks, the path is now the netlist pair's, the ratio reads
+       2.2 to 2.5, the check's outcome is given, the FF setup edge moved to
+       a connection whose first hold buffer left the port, and the resizing
+       is named.
+     - none (documentation)
+   * - R4-9
+     - Sign-off's DRC ran on 276 of 1,380 windows, and nothing showed that
+       they hold the rerouted nets or the resized cells.
+     - low
+     - The ECO's router checks the whole design after routing and found no
+       violation. Which of sign-off's windows hold the changed nets was not
+       worked out; the notes list it among what was not checked.
+     - the ECO's whole-design router check; signoff ``drc`` (sampled)

@@ -7,9 +7,9 @@ integration feeds each copy's ``clk`` pin from its own branch of the chip's
 clock tree, and release 1.1 asks the chip to keep neighbouring copies within
 15 ps of each other. Release 1.2 aims at 50 ps each way at SS, TT and FF,
 with the middle of the window near zero. The change is an ECO on the routed
-top of release 1.1. It only removes cells, so the function, the pins, the
-LEF, the outline, the tile and every remaining cell's place stay as they
-are.
+top of release 1.1. It removes cells and sizes up two, so the function,
+the pins, the LEF, the outline, the tile and every remaining cell's place
+stay as they are.
 
 What bounds the window
 ----------------------
@@ -28,23 +28,28 @@ FF      336.9              99.4
 
 Only setup at SS and hold at FF bind. At SS one connection is far below the
 rest: ``smp_in_data[357]`` has 21.2 ps, ``rel_in_data[209]`` 43.2 ps, and
-every other connection 56 ps or more. The path of ``smp_in_data[357]``, read
-on the top's final netlist with sign-off's SS parasitics, is:
+every other connection 56 ps or more. The path of ``smp_in_data[357]``, on
+the two copies' netlists with sign-off's SS parasitics (the corrected
+check, see Sign-off of the window below), is:
 
 ==================================================  ==========
 Part                                                ps
 ==================================================  ==========
-West copy: clock to ``smp_b_data[357]``, late       534.6
-West copy: clock to output, three inverters, wire   292.2
-East copy: two BUFx2 rebuffers on 13 fF wires       144.8
-East copy: two hold buffers                         104.1
-East copy: pin, wire and library setup time         55.2
-East copy: clock to ``smp_a_data[357]``, early      462.3
+Sending copy's clock, pin to flop, late             529.0
+Receiving copy's clock, pin to flop, early          458.9
+Two hold buffers, receiving copy                    104.3
+Other cells, both copies (six)                      380.5
+Wire, both copies                                   75.4
+Library setup time                                  32.6
+Uncertainty                                         21.0
+Margin                                              21.1
 ==================================================  ==========
 
 The two hold buffers cost 104 ps at SS, and at FF they give 42.4 ps of the
-port's 54.4 ps of hold. Each hold buffer on these lines is 2.2 to 2.4 times
-slower at SS than at FF. The 1,283 bus input lines carry 5,220 hold buffers.
+port's 54.4 ps of hold. Each hold buffer on these lines is 2.2 to 2.5 times
+slower at SS than at FF. The 1,283 bus input lines carry 5,223 hold buffers
+(``make eco2-hold-report``). The plan's walk from each port finds 5,220,
+because it stops where a net has more than one load.
 Read on sign-off's FF parasitics, their ports keep 17.3 to 58.2 ps of hold,
 and 1,163 of them keep more than 30 ps. The flow's trim (``hold_ports.tcl``)
 stops at 30 ps on the router's own extraction, which reads the FF hold of
@@ -98,7 +103,11 @@ are.
 The 10 ps kept at FF covers most of the change in the joined nets' wires,
 which the plan cannot see, above the 5 ps that ``eco2-hold`` asks for. The
 runs below measured that change. No margin is kept for the extraction,
-because the plan and sign-off read the same parasitics.
+because the plan and sign-off read the same parasitics. The 5 ps floor is
+the project's own margin above sign-off's criterion of 0 ps, which already
+holds the constraints' 10 ps of hold uncertainty. ``eco2-hold`` runs in
+every ``make signoff``, so a rebuild whose router lands differently and
+leaves a port under the floor fails the release instead of passing.
 
 Other candidates were set aside. Delay cells with a flatter SS to FF ratio
 are the kit's HB cells, which the platform bars (``*xp*``), and any swap
@@ -134,9 +143,12 @@ Middle of the window               +3 ps      the receiving clock may come later
 =================================  =========  ==============================================
 
 The hold figure is read as release 1.1's check reads it, on the two copies'
-views. That check counts each output's own pin capacitance into its load,
-which its arcs already carry, and the margin it reads for hold is expected
-to come out some 5 to 11 ps lower once that is corrected.
+views. That check was suspected of counting each output's own pin
+capacitance twice, which would read hold some 5 to 11 ps high. It does
+not: the views' output tables are indexed by the whole net's capacitance,
+pin included. On release 1.1 the two copies' netlists gave the same worst
+connections within 0.9 ps, but single connections up to 8.8 ps less hold
+than the views, so the netlist pair became the check (see below).
 
 First run and the second plan
 -----------------------------
@@ -274,3 +286,29 @@ Setup margin at SS, equal clocks   70 ps      ``smp_in_data[615]`` at 72.7 ps, a
 Hold margin at FF, equal clocks    78 ps      ``smp_in_data[124]``, as in the third run
 Middle of the window               +4 ps      the receiving clock may come later by more
 =================================  =========  ==============================================
+
+Fifth run
+---------
+
+The fifth run removed the 1,397 planned buffers and sized up the two
+rebuffers in one routing attempt, with no violation in the router's check of
+the whole design. Every trimmed port kept 6.9 ps of hold or more at FF
+(``rel_in_data[535]``; 7.6 ps in the third run, where other nets of its
+neighbourhood were routed differently). The copy-to-copy check passed with
+50 ps each way at every corner, with margins of 73.0 ps (setup at SS,
+``smp_in_data[486]``) and 78.2 ps (hold at FF, ``smp_in_data[124]``).
+``smp_in_data[357]`` went from 21.1 to 97.3 ps. The release run release-4
+rebuilt this layout from a clean checkout and signed it off.
+
+Sign-off of the window
+----------------------
+
+``make copy-timing`` times the window on two copies of the top's final
+netlist and sign-off's parasitics, joined at every bus connection into one
+flat design, at SS, TT and FF, with 50 ps of arrival difference each way.
+It also fails on any max transition or max capacitance violation in the
+pair, where each output drives its partner's input wire (up to 28 fF on
+release 1.2, against the 20 fF that each copy's own sign-off puts on its
+outputs). ``make copy-timing-test`` shows it failing 1 ps past each edge of
+the window it measured, at every corner, and on a planted 30 ps transition
+limit.

@@ -25,7 +25,9 @@ delay, where release 1.1 kept 17.3 ps or more. The function, the pins, the LEF (
 1.0.1's) and the tile are as in release 1.1. Release 1.1 is release 1.0's
 tile and an ECO of release 1.0's top that makes the error counters
 saturate. A chip that integrated release 1.1 takes the new GDS, netlist,
-Liberty, SPEF and SDC of the top and keeps everything else.
+Liberty, SPEF and SDC of the top, and it must time again the interfaces
+that the change moves: between copies, and from the equalizer into the
+first copy (see Between two abutted copies and The equalizer and the FEC).
 
 Hand-off views
 ==============
@@ -186,13 +188,20 @@ Between two abutted copies
 
 Each copy's ``clk`` pin has its own arrival from the chip's clock tree. On
 the bus boundary the receiving (east) copy's clock may arrive earlier than
-the sending (west) copy's by at most the setup margin below, and later by at
-most the hold margin, at every corner. Both margins count from the arrival
-at the two ``clk`` pins, with the macro's own clock trees, the constraints'
-uncertainty (21 ps setup, 10 ps hold) and the 5% derates on cells and wires
-inside both copies already taken. The chip adds its own tree's skew, jitter
-and on-chip variation between the two pins to the difference it must hold
-within the window. Release 1.2 (run release-4) gives:
+the sending (west) copy's by up to 50 ps, and later by up to 50 ps, at SS,
+TT and FF. That is the window that the release guarantees, since
+``make copy-timing`` checks it on every build. The difference is taken at
+each corner between the two ``clk`` pins, with the chip's own skew, jitter
+and on-chip variation between them included. Inside the macro the window
+already holds both copies' clock trees, the 5% derates on their cells and
+wires, and the constraints' uncertainty (21 ps for setup and 10 ps for hold,
+the macro's own allowance for its clock's jitter and for margin). It
+assumes 20 ps of transition at each ``clk`` pin, which is the condition on
+the chip's drive of that pin. A slower transition delays that copy's own
+insertion, and the chip must count the change in its difference.
+
+The margins measured in release-4, at equal clocks, are wider than the
+guarantee, and are given for information:
 
 ======  ==========================  ==========================
 Corner  Receiving clock earlier     Receiving clock later
@@ -203,11 +212,13 @@ TT      242.3 ps                    119.0 ps
 FF      334.8 ps                    78.2 ps
 ======  ==========================  ==========================
 
-So at every corner the receiving copy's clock may arrive up to 73.0 ps
-earlier or up to 78.2 ps later than its western neighbour's, and the middle
-of the window lies 2.6 ps towards a later receiving clock. Release 1.1
-allowed 21.2 ps earlier and 99.4 ps later (as read then on the views, 21.1
-and 99.1 ps on the netlists), and its notes asked the chip for 15 ps.
+Taken over the corners, the measured window runs from 73.0 ps earlier to
+78.2 ps later, and its middle lies 2.6 ps towards a later receiving clock.
+Release 1.1 allowed 21.2 ps earlier and 99.4 ps later (as read then on the
+views, 21.1 and 99.1 ps on the netlists), and its notes asked the chip for
+15 ps. In scan shift the clocks run at 100 MHz and the margins are far
+wider. A capture at speed is timed as ``func``, so the window holds there
+too.
 
 The setup margin at SS is set by ``smp_out_data[486]`` to the next copy's
 ``smp_in_data[486]``, and the hold margin at FF by ``smp_out_data[124]`` to
@@ -244,17 +255,38 @@ fails on any negative slack. Run 1 ps past either edge of the window above,
 it fails, which ``make copy-timing-test`` shows at every corner.
 
 A chip that times these connections through the hand-off Liberty views
-instead reads single connections up to 8.8 ps more hold slack and 1.9 ps
-more setup slack than the netlists give, since each view arc may differ
-from the layout by up to 3% and the receiving pin becomes a lumped
-capacitance. The worst connections agreed within 0.9 ps on release 1.1.
-Time copy-to-copy paths on the hand-off netlist and SPEF, or keep 9 ps of
-hold and 2 ps of setup in hand when using the views.
+instead reads some single connections with more slack than the netlists
+give, since each view arc may differ from the layout by up to 3% and the
+receiving pin becomes a lumped capacitance. In release-4 the views read
+single connections up to 12.9 ps (SS), 11.9 ps (TT) and 9.4 ps (FF) more
+hold slack and up to 2.0 ps more setup slack than the netlists, while the
+worst connections agreed within 1.9 ps. Time copy-to-copy paths on the
+hand-off netlist and SPEF, or keep 13 ps of hold and 2 ps of setup in hand
+when using the views.
+
+Every bus interface is timed between its own two ends: each pair of
+neighbours by the window, the equalizer against the first copy's ``clk``
+and the FEC against the last copy's. A chip whose clock arrives later at
+each copy along the lane therefore adds nothing up along it, as long as
+each neighbouring pair stays within the window.
+
+The equalizer and the FEC
+-------------------------
 
 The first copy's west inputs and the last copy's east outputs face the
 equalizer and the FEC, not a copy. Their budgets are the constraints' 250 ps
 from the mean clock arrival at the macro's registers, with 0 ps minimum
-input and output delay, as in earlier releases.
+input and output delay, as in earlier releases. The ECO changed the hold at
+the inputs. At FF the equalizer's data at the first copy's ``smp_in``
+pins may change no earlier than the reference register's clock arrival,
+293.8 ps after the edge at the copy's ``clk`` pin (early, with derates),
+and the macro then keeps 8.6 ps or more of hold at FF, where release 1.1
+kept 22.7 ps or more. The ``rel_in`` inputs, tied low at the first copy, keep
+6.9 ps. At TT and SS the inputs keep 26.4 ps and 57.6 ps or more. These
+figures hold the 10 ps hold uncertainty. The chip must time the equalizer's
+outputs against them again, on the hand-off netlist and SPEF or with
+10 ps kept in hand on the views at FF. The bus inputs' own setup at SS keeps
+59.3 ps or more against the 250 ps budget.
 
 ``pclk`` reaches its registers in 100.4 ps at SS in the view.
 

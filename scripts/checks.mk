@@ -423,6 +423,10 @@ copy-timing-test: $(COPY_PAIR) $(call liberty_view,nereid_sova,slow) scripts/pla
 	grep '^FAIL copy connections view slow: 1282 ' $(CHECKS)/copy-test/open.log
 	grep '^FAIL copy setup view slow, same edge: 1282 of 1283 ' $(CHECKS)/copy-test/open.log
 	grep '^FAIL copy hold view slow, same edge: 1282 of 1283 ' $(CHECKS)/copy-test/open.log
+	sed '$$a set_max_transition 30 [current_design]' $(nereid_sova_SDC) > $(CHECKS)/copy-test/limit.sdc
+	! $(call copy_run_netlist,slow,$(CHECKS)/copy-test/limit.rpt) COPY_SDC=$(abspath $(CHECKS)/copy-test/limit.sdc) \
+	  > $(CHECKS)/copy-test/limit.log 2>&1
+	grep -E '^FAIL copy limits netlist slow: [1-9][0-9]* max transition ' $(CHECKS)/copy-test/limit.log
 	head -c 40000000 $(call check_spef,nereid_sova,slow) > $(CHECKS)/copy-test/cut.spef
 	! $(PYTHON) scripts/copy_netlists.py $(call check_netlist,nereid_sova) --spef $(CHECKS)/copy-test/cut.spef \
 	  --pair-spef $(CHECKS)/copy-test/cut_pair.spef > $(CHECKS)/copy-test/cut.log 2>&1
@@ -434,4 +438,4 @@ copy-timing-test: $(COPY_PAIR) $(call liberty_view,nereid_sova,slow) scripts/pla
 	  grep -E "^FAIL copy hold $$kind $$corner, east clock [0-9.]+ ps later: " $$log || status=1; \
 	  grep -E "^PASS copy (setup|hold) $$kind $$corner, same edge: " $$log | wc -l | grep -qx 2 || status=1; \
 	done; exit $$status
-	@echo "copy-to-copy timing failed on the slow pin, the open input, the cut parasitics and 1 ps past each window edge, as it must"
+	@echo "copy-to-copy timing failed on the slow pin, the open input, a 30 ps transition limit, the cut parasitics and 1 ps past each window edge, as it must"

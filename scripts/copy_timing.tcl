@@ -309,6 +309,30 @@ foreach case $cases {
   }
 }
 
+# Transitions and loads
+# Each copy's own sign-off loads its bus outputs with the constraints'
+# 20 fF, while in the pair an output drives its partner's input wire, which
+# reaches 28 fF on release 1.2. The limits are the libraries' and any design
+# limit that the constraints set, over the whole pair.
+if {$kind eq "netlist"} {
+  foreach {line limit value} [regexp -all -inline -line {^\s*set_max_(transition|capacitance)\s+([0-9.]+)\s+\[current_design\]\s*$} $text] {
+    set_max_$limit $value [current_design]
+    puts "design limit from the constraints: max $limit $value"
+  }
+  set slew_count [sta::max_slew_violation_count]
+  set cap_count [sta::max_capacitance_violation_count]
+  set slew_slack [sta::max_slew_check_slack]
+  set cap_slack [sta::max_capacitance_check_slack]
+  if {![string is integer -strict $slew_count] || ![string is integer -strict $cap_count] ||
+      ![string is double -strict $slew_slack] || ![string is double -strict $cap_slack]} {
+    verdict "copy limits $kind $corner" 0 "limit checks not understood ($slew_count, $cap_count, $slew_slack, $cap_slack)"
+  } else {
+    verdict "copy limits $kind $corner" [expr {$slew_count == 0 && $cap_count == 0}] [format \
+      "%d max transition and %d max capacitance violations in the pair, worst slacks %.1f ps and %.1f fF" \
+      $slew_count $cap_count $slew_slack $cap_slack]
+  }
+}
+
 # Margins at the same edge
 # The receiving clock can come later by the hold slack and earlier by the
 # setup slack.
