@@ -33,7 +33,7 @@ eco2-plan: $(ECO2)/plan.tsv
 eco2_plan_diff = if diff -q $(1) $(2) > /dev/null; then \
 	  echo "PASS eco2 plan: $(1) is what eco/eco2_plan.tcl writes on release 1.1's layout"; \
 	else \
-	  echo "FAIL eco2 plan: $(1) differs from $(2)"; diff $(1) $(2) | head -4; exit 1; \
+	  echo "FAIL eco2 plan: $(1) differs from $(2)"; diff $(1) $(2) | head -4; false; \
 	fi
 
 eco2-plan-check: $(ECO2)/plan.tsv $(ECO2_PLAN) $(ECO2_RESIZE) eco/eco2_frozen.py signoff/nereid_sova_eco2.toml
