@@ -21,18 +21,24 @@ def replace_once(text, pattern, replacement, what, flags=0):
 
 
 def clock_chain(args):
-    """Thirty buffers between the clk port and the clock pin of tile 0, and the
+    """Thirty buffers in front of the clock pin of tile 0, and the
     clock pin of tile 3's window SRAM tied low."""
     text = read(args.input)
     text = replace_once(text, r"(fakeram7_64x256 \\g_tile\[3\]\.u_sram_win\.u_ram\s+\((?:(?!\);).)*?\.clk\()[^()]*(\))",
                         r"\g<1>1'b0\2", "the clock pin of tile 3's window SRAM", re.DOTALL)
     stages = 30
+    # Before the tree the tile's clk pin is on the port, after it on a leaf
+    # net of the top's tree; the chain goes in front of whichever it is.
+    tile_clock = re.search(r"sova_tile \\g_tile\[0\]\.u_tile\s+\((?:(?!\);).)*?\.clk\(([^()]*)\)", text, re.DOTALL)
+    if not tile_clock or not tile_clock.group(1).strip():
+        sys.exit("plant: the clk pin of tile 0 not found")
+    source = tile_clock.group(1).strip()
     wires = "".join(f"  wire plant_clk_{stage};\n" for stage in range(1, stages + 1))
     cells = "".join(
-        f"  BUFx2_ASAP7_75t_R plant_clk_buffer_{stage} (.A({'clk' if stage == 1 else f'plant_clk_{stage - 1}'}),"
+        f"  BUFx2_ASAP7_75t_R plant_clk_buffer_{stage} (.A({source if stage == 1 else f'plant_clk_{stage - 1}'}),"
         f" .Y(plant_clk_{stage}));\n" for stage in range(1, stages + 1))
-    text = replace_once(text, r"(sova_tile \\g_tile\[0\]\.u_tile\s+\((?:(?!\);).)*?\.clk\()clk(\))",
-                        rf"\1plant_clk_{stages}\2", "the clk pin of tile 0", re.DOTALL)
+    text = replace_once(text, r"(sova_tile \\g_tile\[0\]\.u_tile\s+\((?:(?!\);).)*?\.clk\()[^()]*(\))",
+                        rf"\g<1>plant_clk_{stages}\2", "the clk pin of tile 0", re.DOTALL)
     text = replace_once(text, r"(\n\s*endmodule)", "\n" + wires + cells + r"\1", "the end of the top module")
     open(args.output, "w").write(text)
 
