@@ -70,7 +70,7 @@ than the layout it describes, when a sign-off run read another layout or
 another version of a file than the one handed off, or when the LEF, GDS or
 SDC check fails.
 
-The hand-off of release-3 holds 42 files and four kit views, and its LEF,
+The hand-off of release-4 holds 42 files and four kit views, and its LEF,
 GDS and SDC checks pass at both levels.
 
 The kit gives the SRAMs (``fakeram7_64x256`` and ``fakeram7_128x64``) as
@@ -94,7 +94,7 @@ shapes. A chip stream that defines the standard cells too will meet them
 with the same shapes under the same names.
 
 The stream carries no write dates, so the same layout always gives the
-same bytes. The tile's GDS of release-3 is byte for byte that of release-1.
+same bytes. The tile's GDS of release-4 is byte for byte that of release-1.
 
 Abutment and pins
 =================
@@ -164,12 +164,12 @@ delay from that pin to the macro's registers and SRAMs:
 ==============================================  ========  ========  ========
 Figure                                          SS        TT        FF
 ==============================================  ========  ========  ========
-insertion, latest, flat                         592.9 ps  459.4 ps  384.7 ps
-skew over 70,928 clock pins, flat               110.4 ps  84.0 ps   70.4 ps
-``clk`` rise insertion in the views, max        559.2 ps  435.7 ps  365.6 ps
-``clk`` rise insertion in the views, min        441.5 ps  345.7 ps  289.9 ps
-mean arrival at the top's registers             495.7 ps  380.8 ps  315.3 ps
-bus port registers from that mean               10.4 ps   13.7 ps   16.9 ps
+insertion, latest, flat                         594.3 ps  460.5 ps  385.7 ps
+skew over 70,928 clock pins, flat               111.1 ps  84.7 ps   71.2 ps
+``clk`` rise insertion in the views, max        560.6 ps  436.7 ps  366.5 ps
+``clk`` rise insertion in the views, min        442.3 ps  346.2 ps  290.4 ps
+mean arrival at the top's registers             496.8 ps  381.5 ps  316.0 ps
+bus port registers from that mean               9.4 ps    13.4 ps   16.7 ps
 ==============================================  ========  ========  ========
 
 The flat figures count from the clock edge at the driving cell that the
@@ -334,8 +334,9 @@ its SPEF, then ``read_sdc LEVEL.func.sdc``. ``reports/sdc_check.txt`` shows
 that such a session, reading the hand-off folder and the kit alone, gives
 the same setup and hold WNS and TNS at SS and FF, the same worst port paths
 and the same number of timed endpoints as the project's constraints, for
-each level and mode (top ``func``: setup +19.1 ps at SS, hold +11.9 ps at
-FF, 31,850 endpoints timed for setup).
+each level and mode (top ``func`` in release-4: setup +18.2 ps at SS, hold
++7.0 ps at FF with SS and FF loaded together, 31,850 endpoints timed for
+setup).
 
 Power
 =====
@@ -458,46 +459,51 @@ after it left.
 The top's segments are ordered along the clock tree (run hold-1), which
 leaves 438 hold buffers on scan inputs at the top against 13,273 in
 top-signoff-8. A shift of 256 random bits through all 16 chains and the
-tile's four chains was simulated on the final netlists of release-3, and
+tile's four chains was simulated on the final netlists of release-4, and
 every chain gave the bits back with its traced length and polarity.
 
 What was checked and what was not
 =================================
 
 The macro was signed off by release-1 (release 1.0), release-2 (release
-1.0.1) rebuilt and judged it again, and release-3 (release 1.1) rebuilt it
-and its ECO. ``make signoff`` rebuilt both levels and the ECO from a clean
-checkout and gave SIGNOFF PASS for the tile, for release 1.0's top and for
-the ECO, each with the eight tiles and sixteen SRAMs at the top. The
-project's own checks passed on the release's data (the tile and the ECO),
-the copy-to-copy check and the hand-off SDC check among them, and
-``signoff/pending`` is empty. Sign-off passed 27 checks at the tile, 29 at
-release 1.0's top and 30 at the ECO, and the release bars 28 at the tile
-and 31 at the ECO.
+1.0.1) rebuilt and judged it again, release-3 (release 1.1) rebuilt it and
+its first ECO, and release-4 (release 1.2) rebuilt it with both ECOs.
+``make signoff`` in release-4 rebuilt both levels and the two ECOs from a
+clean checkout and gave SIGNOFF PASS for the tile (27 checks) and for the
+release 1.2 top (30), each with the eight tiles and sixteen SRAMs at the
+top. Release 1.0's top and release 1.1's ECO were built there as the start
+of the next step and not signed off again. The project's own checks passed
+on the release's data, the copy-to-copy check and the hand-off SDC check
+among them, the release bars passed (tile 28, top 31), and
+``signoff/pending`` is empty. Every planted test failed on its fault as it
+must, the clock check's after a mend of its plant (run release-4).
 
 ==================================  ==================================================
-Check                               Result in release-3
+Check                               Result in release-4
 ==================================  ==================================================
 setup and hold, tile                +27.1 ps at SS, +8.8 ps at FF
-setup and hold, top                 +19.1 ps at SS (an SRAM path, so an estimate),
-                                    +11.9 ps at FF
-flat timing, ``func``               setup +11.3 ps at SS and +169.3 ps at FF, hold
+setup and hold, top                 +18.2 ps at SS (an SRAM path, so an estimate),
+                                    +6.9 ps at FF (``rel_in_data[535]``)
+flat timing, ``func``               setup +18.2 ps at SS and +166.1 ps at FF, hold
                                     +25.6 ps at SS and +8.8 ps at FF
-flat timing, ``shift``              setup +1,043.9 ps at SS and +1,531.9 ps at FF,
+flat timing, ``shift``              setup +1,043.9 ps at SS and +1,531.8 ps at FF,
                                     hold +33.4 ps at SS and +11.9 ps at FF
-flat clock tree                     insertion 592.9 ps, skew 110.4 ps at SS
+flat clock tree                     insertion 594.3 ps, skew 111.1 ps at SS
 Liberty views against the layout    every arc within 3% at SS, TT and FF, both levels
 pin check                           1,283 of 1,283 west pins matched, DEF and LEF
 four-state reset check              passes on the RTL and the synthesized netlists,
                                     in both reset orders
 scan shift                          all 16 top chains and 4 tile chains
-copies abutted through the views    every bus connection, 15 ps of arrival
-                                    difference each way, worst setup +6.2 ps at SS,
-                                    worst hold +84.4 ps at FF
+copies abutted, netlist pair        every bus connection, 50 ps of arrival
+                                    difference each way at SS, TT and FF, worst
+                                    setup +23.0 ps at SS, worst hold +28.2 ps at FF,
+                                    no transition or load limit broken
+trimmed bus inputs                  every one at least 6.9 ps of hold at FF
+                                    (``eco2-hold``, floor 5 ps)
 hand-off SDC                        same WNS, TNS and timed endpoints as the
                                     constraints, each level and mode
-SLVT share                          0% of 42,108 tile cells, 57,606 top cells and
-                                    394,470 in the whole macro
+SLVT share                          0% of 42,108 tile cells, 56,209 top cells and
+                                    393,073 in the whole macro
 counters at their end               ``counter_end`` passes on the patched RTL and
                                     fails on release 1.0's
 ==================================  ==================================================
@@ -506,7 +512,7 @@ The following was not checked, or only in part:
 
 * Sign-off's DRC ran the deck on 276 of the top's 1,380 windows and 36 of
   the tile's 110, which it draws. Markers of the rules that stock blocks
-  break too (174,673 in 13 rules at the top) were counted and not judged.
+  break too (174,505 in 13 rules at the top) were counted and not judged.
   M8.S.8 gave no marker in the top's windows, where top-signoff-8 had 2,404
   with the earlier M8 pitch.
 * ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
@@ -521,6 +527,11 @@ The following was not checked, or only in part:
 * The SRAMs have no layout in the macro's GDS, so DRC and LVS did not see
   them. The chip must merge the memories.
 * The timing between abutted copies assumes that the abutted pins join
-  without wire, and it covers the window above and no wider difference.
-* Margins are small: the flat skew of 110.4 ps at SS leaves 9.6 ps below the
-  specification's 120 ps, and hold at FF has 8.8 ps in the tile and flat.
+  without wire and 20 ps of transition at each ``clk`` pin, and it covers
+  the window above and no wider difference.
+* Which of the DRC windows hold the nets that the release 1.2 ECO routed
+  again was not worked out. The ECO's router checked the whole design
+  after routing and found no violation.
+* Margins are small: the flat skew of 111.1 ps at SS leaves 8.9 ps below the
+  specification's 120 ps, hold at FF has 8.8 ps in the tile and flat, and
+  the top's own hold at FF on the trimmed bus inputs has 6.9 ps.

@@ -2,6 +2,146 @@
 Nereid-SOVA releases
 =====================================
 
+Release 1.2
+===========
+
+Release 1.2 widens the window of clock arrival difference that two abutted
+copies tolerate on the sample and reliability buses. With equal clocks
+release 1.1 left 21.2 ps of setup at SS between copies, so its notes asked
+the chip to keep neighbouring copies within 15 ps. Release 1.2 guarantees
+50 ps each way at SS, TT and FF, and its measured window runs from 73.0 ps
+earlier to 78.2 ps later (Nereid-SOVA integration notes, Between two
+abutted copies). The function, the pins, the LEF, the outline and the tile
+are those of release 1.1.
+
+The change is a second ECO on the routed top of release 1.1 (Nereid-SOVA
+release 1.2 ECO). It takes 1,397 of the 5,223 hold buffers off the bus input
+paths, each port keeping at least 10 ps of hold at FF as the plan estimates
+it and 5 ps as the final layout reads it, and it sizes up the two rebuffers
+of ``smp_in_data[357]``, whose path around a tile they set. It adds and
+moves no cell, and only the joined nets and the resized cells' nets were
+routed again, with every other wire held.
+
+The window is an interface change. Between copies the hold margin at FF
+falls from 99.4 to 78.2 ps. At every copy's west edge, the first copy's
+included, the bus inputs keep 6.9 ps or more of hold at FF beyond the 0 ps
+minimum input delay, where release 1.1 kept 17.3 ps, so the chip must time
+the equalizer's outputs into the first copy again.
+
+It was built by the release run, release-4: ``make signoff`` and ``make
+release`` from a clean checkout of commit f04aa11 with an empty build
+folder, and then every planted test of the project (``make checks-test
+handoff-test``). ``make signoff`` took 88 min 54 s and ``make release``
+35 min 54 s, and both exited 0. Sign-off gave SIGNOFF PASS on the tile
+(27 checks) and on the release 1.2 top (30), the release bars passed (tile
+28, top 31), every project check passed, and ``signoff/pending`` is empty.
+Every planted test failed on its fault as it must, except
+``clock-flat-test``, whose plant could not find tile 0's clock pin in a
+final netlist and stopped. Commit 29f22f7 mends the plant, and the test,
+run again on the same layout, fails as it must (run release-4). The tile's GDS has
+release-1's sha256 (b33cc3ed...), the top's is c1214d98..., and the top's
+LEF is byte for byte release 1.1's. Release 1.0's top and release 1.1's ECO
+were built as the start of the next step and not signed off again; release
+1.1's ECO rebuilt byte for byte as in release-3. Commits after f04aa11
+change only documents and run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (release-3)
+     - Release 1.2 (release-4)
+   * - Hold buffers on the bus input paths, in front of scan inputs, others
+     - 5,223, 438, 3,331 (752.2 um2)
+     - 3,826, 438, 3,331 (625.1 um2)
+   * - Top cells, routed; top cell area
+     - 57,606; 8,923.9 um2
+     - 56,209; 8,796.9 um2
+   * - Top setup at SS, hold at FF (signoff, views of the tiles)
+     - +19.1 ps, +11.9 ps
+     - +18.2 ps, +6.9 ps
+   * - Flat ``func`` setup at SS, hold at FF
+     - +11.3 ps, +8.8 ps
+     - +18.2 ps, +8.8 ps
+   * - Between copies, setup margin (earlier) at SS, TT, FF
+     - 21.1, 225.8, 336.2 ps
+     - 73.0, 242.3, 334.8 ps
+   * - Between copies, hold margin (later) at SS, TT, FF
+     - 222.9, 146.7, 99.1 ps
+     - 193.7, 119.0, 78.2 ps
+   * - Power in the workload (estimate)
+     - 324.93 mW
+     - 324.24 mW
+   * - Cells added, removed, resized, moved; nets rerouted (signoff)
+     - 233, 219, 0, 0; 766 (release 1.1 ECO)
+     - 0, 1,397, 2, 0; 2,743
+   * - Flat clock insertion at SS, skew at SS
+     - 592.9 ps, 110.4 ps
+     - 594.3 ps, 111.1 ps
+
+The copy margins of release 1.1 are those of the corrected check, on the
+two copies' netlists; read on the views then, they were 21.2 ps and
+99.4 ps. The top's worst setup path at SS is an SRAM path that the ECO did
+not change; it moved from 19.1 to 18.2 ps, and the flat clock insertion and
+skew rose by about 1 ps, neither of which was traced. The top's worst hold
+at FF is now a trimmed bus input (``rel_in_data[535]``, 6.9 ps).
+
+Changes in the checks
+---------------------
+
+* ``make copy-timing`` times the two copies' final netlists and sign-off's
+  parasitics, joined at each bus connection into one flat design, with
+  50 ps of arrival difference each way (``COPY_ARRIVAL``), and fails on any
+  max transition or capacitance violation in the pair. The check on the
+  Liberty views, which release 1.1 used, read single connections up to
+  8.8 ps more hold slack than the netlists, though its worst connections
+  agreed within 0.9 ps. ``make copy-timing-test`` runs the check 1 ps past
+  each edge of the window it measured, at every corner, and on a planted
+  30 ps transition limit, and it must fail each time.
+* ``make eco2-hold`` times every trimmed port on the final layout at FF and
+  fails under 5 ps. ``make eco2-plan-check`` writes the plan again and must
+  find the committed one and the sign-off exceptions that come from it.
+* The hold report counts the hold buffers on the bus input paths apart
+  (``make eco2-hold-report``).
+
+Found in the review of release 1.1
+----------------------------------
+
+* Flat ``func`` setup at SS went from 11.8 to 11.3 ps on ``smp_in_data[357]``
+  in the 1.1 ECO. The path's cells, wires and capturing clock are the same
+  to 0.04 ps in both releases. The flat constraints take the bus ports'
+  input delay from the register whose clock arrival lies nearest the mean
+  over all 70,928 clock pins. That mean moved by 0.05 ps with the ECO's
+  rerouted nets, and the nearest register changed from
+  ``g_tile[2].u_tile/g_pair[1].u_pair.u_bwd.chunk[0][37]`` (557.84 ps) to
+  ``g_tile[2].u_tile/g_pair[0].u_pair.u_fbuf.entry[0][11]`` (558.36 ps), so
+  every bus input's launch moved 0.52 ps later.
+* ``copy-timing`` was suspected of loading each output with its own pin
+  capacitance twice. The views' output tables are indexed by the whole
+  net's capacitance, pin included, so the timer's sum is what they mean.
+  The views were still optimistic for hold on single connections, by up to
+  8.8 ps on release 1.1, from the 3% that each arc may differ by and the
+  lumped input, so the check now times the netlists.
+* The run records that said "we" now say what was run and what it gave.
+* The release run started and ended on one commit, and its documents came
+  after it.
+* The release run ran the whole of ``checks-test`` and ``handoff-test``,
+  which found ``clock-flat-test`` unable to plant its fault in a final
+  netlist; it is mended.
+
+Known limits
+------------
+
+* A chip that times the copies through the Liberty views reads single
+  connections up to 12.9 ps more hold slack and 2.0 ps more setup slack
+  than the netlists give. The integration notes ask it to time them on the
+  netlist and SPEF, or to keep that margin in hand.
+* The plan estimates each port's hold from the removed buffers' own delays,
+  and the joined nets' wires moved single ports by up to 15.4 ps below that
+  estimate in earlier runs. ``eco2-hold`` catches a rebuild that falls under
+  its floor, but it cannot keep one from doing so.
+* The window assumes 20 ps of transition at each ``clk`` pin.
+
 Release 1.1
 ===========
 

@@ -642,3 +642,38 @@ that the commit then took in.
      - 0
      - 8,924
      - 57,606
+   * - eco-2
+     - c1e9628 to 1cffc6d
+     - nereid_sova (ECO)
+     - release 1.2 ECO, five runs: 1,397 hold buffers removed, 2 rebuffers
+       sized up, worst trimmed port 6.9 ps at FF, copy window 73.0 / 78.2 ps
+     - +18.2
+     - 0
+     - +6.9 (FF)
+     - 
+     - 0
+     - 8,797
+     - 56,209
+   * - release-4
+     - f04aa11
+     - sova_tile
+     - sign-off PASS, release bars PASS, GDS as release-1
+     - +27.1
+     - 0
+     - +8.8 (FF)
+     - 
+     - 0
+     - 6,345
+     - 42,108
+   * - release-4
+     - f04aa11
+     - nereid_sova_eco2
+     - release 1.2: sign-off PASS, release bars PASS, every project check
+       and planted test PASS, hand-off 1.2, copy window 73.0 / 78.2 ps
+     - +18.2
+     - 0
+     - +6.9 (FF)
+     - 
+     - 0
+     - 8,797
+     - 56,209

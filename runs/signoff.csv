@@ -29,6 +29,21 @@ nereid_sova_eco1,setup_slack_ns,0.019104
 nereid_sova_eco1,synth_cells,33351
 nereid_sova_eco1,timed_endpoints,63716
 nereid_sova_eco1,wire_length_um,1.3599e+06
+nereid_sova_eco2,bench_latency_cycles,96
+nereid_sova_eco2,bench_symbols_per_cycle,20
+nereid_sova_eco2,cell_area_um2,8796.95
+nereid_sova_eco2,core_area_um2,136444
+nereid_sova_eco2,die_area_um2,136444
+nereid_sova_eco2,excepted_endpoints,1128
+nereid_sova_eco2,exceptions,24
+nereid_sova_eco2,hold_slack_ns,0.006892
+nereid_sova_eco2,max_delays_ns,10.705
+nereid_sova_eco2,period_ns,0.705
+nereid_sova_eco2,power_mw,324.242
+nereid_sova_eco2,setup_slack_ns,0.018247
+nereid_sova_eco2,synth_cells,33351
+nereid_sova_eco2,timed_endpoints,63716
+nereid_sova_eco2,wire_length_um,1.35903e+06
 sova_tile,bench_latency_cycles,96
 sova_tile,bench_symbols_per_cycle,20
 sova_tile,cell_area_um2,6344.72
