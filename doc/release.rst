@@ -23,7 +23,7 @@ moves no cell, and only the joined nets and the resized cells' nets were
 routed again, with every other wire held.
 
 The window is an interface change. Between copies the hold margin at FF
-falls from 99.4 to 78.2 ps. At every copy's west edge, the first copy's
+falls from 99.1 to 78.2 ps (99.4 ps on the views, as release 1.1 read it). At every copy's west edge, the first copy's
 included, the bus inputs keep 6.9 ps or more of hold at FF beyond the 0 ps
 minimum input delay, where release 1.1 kept 17.3 ps, so the chip must time
 the equalizer's outputs into the first copy again.
@@ -43,7 +43,7 @@ release-1's sha256 (b33cc3ed...), the top's is c1214d98..., and the top's
 LEF is byte for byte release 1.1's. Release 1.0's top and release 1.1's ECO
 were built as the start of the next step and not signed off again; release
 1.1's ECO rebuilt byte for byte as in release-3. Commits after f04aa11
-change only documents and run records.
+change only documents, run records and the clock check's plant.
 
 .. list-table::
    :header-rows: 1
