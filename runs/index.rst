@@ -677,3 +677,15 @@ that the commit then took in.
      - 0
      - 8,797
      - 56,209
+   * - ci-12
+     - 29f22f7
+     - both, both ECOs
+     - CI exit 0 with the release 1.1 and 1.2 ECO jobs, 26 min 43 s on an
+       idle machine
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -163,6 +163,7 @@ Not run
 * Release 1.0's top and release 1.1's ECO were not signed off again.
 * ``clock-flat-test`` did not run its session in the release run (above);
   its fixed version ran on the same layout outside it.
+* CI ran on 29f22f7, after the run (ci-12).
 * The Liberty views' clock insertion arcs were not compared one by one
   with release-3's; the view and flat insertion rose by about 1 ps, which
   was not traced.
