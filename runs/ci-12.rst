@@ -22,7 +22,7 @@ CI's own layout, is the committed one, and its checks pass as in release-4::
     PASS eco2 exceptions: signoff/nereid_sova_eco2.toml excepts exactly the 1397 removed cells
     PASS eco2 hold: 1247 trimmed ports keep 5 ps or more at FF, worst 6.89 ps on rel_in_data[535]
     the plan, exception and hold checks failed on the planted inputs, as they must
-    eqcheck found the planted inverter, as it must
 
-The longest part is still sign-off's routed checks of the top, started once
+The equivalence proofs of the release 1.2 netlist and their planted test
+passed too. The longest part is still sign-off's routed checks of the top, started once
 the top's final data exist.

@@ -69,8 +69,10 @@ DEF (sha256 3d4ff9bd...)::
     PASS eco2 hold: 1247 trimmed ports keep 5 ps or more at FF, worst 6.89 ps on rel_in_data[535]
     PASS eco2 hold: worst hold at FF in func 6.89 ps
     the plan, exception and hold checks failed on the planted inputs, as they must
-    eqcheck found the planted inverter, as it must
     figures: cells_added=0 cells_removed=1397 cells_resized=2 cells_moved=0 nets_rerouted=2743
+
+The equivalence proof of the final netlist against release 1.1's patched
+RTL passed, and its planted inverter was found.
 
 Copy-to-copy timing on the two copies' netlists, 50 ps each way::
 
