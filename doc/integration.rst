@@ -310,9 +310,10 @@ the path from each of them to its synchronizers to one ``clk`` period
 (705 ps) without clock latency, and cut its hold check.
 
 All 15,592 arcs of the top's views and all 2,032 of the tile's agree with
-the extracted level within the specification's 3% at SS, TT and FF. The
-worst is 0.65%, the early arc from ``apb_sel`` to ``apb_slverr`` at FF, and
-no bus port arc is off by more than 0.21%.
+the extracted level within the specification's 3% at SS, TT and FF (setup
+and hold arcs against the larger of the arc and its register's clock path).
+The worst is 0.65%, the early arc from ``apb_sel`` to ``apb_slverr`` at FF,
+and no bus port arc is off by more than 0.21%.
 
 The hand-off SDC files hold the constraints that each level was signed off
 with, in ps and fF, as the timer holds them on the final netlist with its
@@ -396,11 +397,11 @@ cycles after ``rst_n`` (Nereid-SOVA interface, Resets), so a bus word in the
 first cycle after ``rst_n`` rises is still dropped.
 
 * Resetting one copy's core in a running lane drops both buses at that copy,
-  so the copies after it lose the stream. All copies realign at the next sync
-  unless it falls on a block number that is a multiple of COPIES, in which
-  case the copies that kept the grid keep their numbering and still agree with
-  the others. The equalizer should send its syncs at a block number that is a
-  multiple of COPIES, or let every copy realign.
+  so the copies after it lose the stream. The equalizer repeats the sync at a
+  block number that is a multiple of COPIES. Until the next one, a copy that
+  lost the grid and every copy after it take no blocks. At such a sync the
+  copies that kept the grid keep their numbering and still agree with the
+  others. A sync at another block number realigns every copy.
 * An APB reset alone leaves traffic running but disables capture at the next
   block, since the snapshot after it carries ENABLE 0.
 
@@ -410,7 +411,9 @@ Configuration sequence
 1. Write CTRL.ENABLE = 0 and poll STATUS until IDLE is 1.
 2. Write LANE (COPIES, PHASE), SCALE and LEVELS0 to LEVELS3. Each write is
    refused with PSLVERR if the copy is not idle or the values are illegal.
-3. Write CTRL.ENABLE = 1. STATUS.RUNNING follows within about 50 ns.
+3. Write CTRL.ENABLE = 1. STATUS.RUNNING follows within about 120 ns, and
+   about 60 ns later when the write waits behind a snapshot already in
+   flight.
 4. Start the stream with a sync. Every copy of a lane needs the same COPIES
    and its own PHASE from 0 to COPIES - 1.
 

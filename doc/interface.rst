@@ -12,13 +12,13 @@ resource.
 Ports
 =====
 
-=====================  =====  ======  ==========  ===============================================
+=====================  =====  ======  ==========  =====================================================================
 Port                   Dir    Width   Edge        Description
-=====================  =====  ======  ==========  ===============================================
+=====================  =====  ======  ==========  =====================================================================
 ``clk``                in     1       north       core clock, 1.418 GHz
-``rst_n``              in     1       north       core reset, active low, asynchronous assertion
+``rst_n``              in     1       north       core reset, active low, acts through three ``clk`` flops (see Resets)
 ``pclk``               in     1       north       APB clock, 100 MHz, asynchronous to ``clk``
-``presetn``            in     1       north       APB reset, active low, asynchronous assertion
+``presetn``            in     1       north       APB reset, active low, acts through two ``pclk`` flops (see Resets)
 ``apb_sel``            in     1       north       PSEL
 ``apb_enable``         in     1       north       PENABLE
 ``apb_write``          in     1       north       PWRITE
@@ -40,7 +40,7 @@ Port                   Dir    Width   Edge        Description
 ``smp_out_data``       out    640     east        ``smp_in_data``, two cycles later
 ``rel_out_valid``      out    1       east        ``rel_in_valid`` two cycles later, or inserted
 ``rel_out_data``       out    640     east        reliability slots with this copy's blocks
-=====================  =====  ======  ==========  ===============================================
+=====================  =====  ======  ==========  =====================================================================
 
 All bus ports are sampled and driven on the rising edge of ``clk`` and all APB
 ports on the rising edge of ``pclk``. The buses have no backpressure.
@@ -88,7 +88,7 @@ flops of its own clock, and the macro's behaviour follows the delayed copy:
   ``pclk`` cycle after ``presetn`` rises waits until the APB side has left
   reset and then completes normally.
 * The core takes no configuration snapshot while ``presetn``, delayed by two
-  ``clk`` flops, is low. A snapshot still in flight when ``presetn`` falls is
+  ``clk`` flops, is low. A snapshot that the core has not taken by then is
   dropped, and the one sent after the APB reset carries the reset values.
 
 The minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4 ``pclk`` cycles
@@ -121,8 +121,8 @@ Offset   Name            Access  Reset         Fields
 The reset levels are a PAM4 eye without memory at -96, -32, 32 and 96. The
 reset value of ID gives PAIRS = 4. STATUS and the counters come from the core
 through the status handshake and read the last status received. After an APB
-reset they read their reset value until the first status transfer arrives,
-which by our estimate of the handshake takes about 50 ns.
+reset alone they read their reset value until the first status transfer
+after it arrives, about 3 ``pclk`` cycles after ``presetn`` rises.
 
 Counters
 --------
@@ -141,8 +141,9 @@ are at most 0.625 candidates a cycle, so an error counter reaches
 0xFFFFFFFF no earlier than about 4.8 s after a core reset.
 
 A read returns the count that the last status transfer carried, as for
-every status field, so a read during counting returns the count of about
-50 ns earlier and never a partly updated value. A difference of two reads
+every status field, so a read during counting returns a count as old as the
+specification allows for status (Nereid-SOVA specification, Configuration)
+and never a partly updated value. A difference of two reads
 of an error counter is exact while the later read is below 0xFFFFFFFF. Once
 a read gives 0xFFFFFFFF the rate is unknown until the next core reset.
 

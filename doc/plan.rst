@@ -427,7 +427,12 @@ The APB side holds the registers. After each accepted write to CTRL, LANE,
 SCALE or a LEVELS register, after the APB reset, and whenever the core asks
 for it after its own reset, the APB side sends a snapshot of all of them to
 the core through a four-phase handshake. A write that comes while a
-handshake is in flight is sent with the next one.
+handshake is in flight is sent with the next one. A handshake takes 6
+``pclk`` cycles, so a snapshot reaches the core within about 12 ns of the
+write that it carries (one ``pclk`` cycle and 3 ``clk`` cycles), and within
+about 65 ns when it waits behind one in flight. The snapshot that the core
+asks for after its own reset reaches it within about 55 ns of ``rst_n``
+rising, and about 60 ns later when it waits behind one in flight.
 
 The core keeps the snapshot it received last, and a running configuration
 that blocks use:
@@ -435,7 +440,9 @@ that blocks use:
 * if the snapshot's levels, SHIFT, COPIES and PHASE equal the running ones,
   capture takes the snapshot's ENABLE at once;
 * otherwise capture stops, and the fields are copied into the running
-  configuration once the copy is idle. The first rule then applies.
+  configuration at the end of the first cycle in which the copy is idle.
+  The first rule then applies, so capture runs from the first start word
+  that is on the bus two cycles after that idle cycle.
 
 Capture is enabled or not for a whole block, tested in the cycle its start
 word is on the bus, so a block always runs on one configuration. The copy is
@@ -452,9 +459,10 @@ write changes nothing.
 
 The core returns its status (IDLE, RUNNING, GRID) and the four counters to the
 APB side through a second handshake, which runs all the time, so a read
-never waits. The figures are at most about 50 ns old. The status word also
-carries the core's request for a snapshot, which is set from the core reset
-until a snapshot has arrived.
+never waits. The APB side takes a new status word every 6 ``pclk`` cycles,
+about 28 ns after the core loaded it, so the figures are at most about 95 ns
+old. The status word also carries the core's request for a snapshot, which
+is set from the core reset until a snapshot has arrived.
 
 In both handshakes the sender raises its request only while the acknowledge
 it sees is low, and holds its data from the request until the acknowledge
