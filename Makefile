@@ -358,8 +358,9 @@ ci: tools-check
 	@mkdir -p $(CI_OUT)
 	@status=0; \
 	$(call ci_job,model-test,model) & model=$$!; \
+	$(call ci_job,handshake-reset handshake-reset-test,handshake) & handshake=$$!; \
 	$(MAKE) --no-print-directory layout-check || status=1; \
-	$(call ci_wait,model); \
+	$(call ci_wait,model); $(call ci_wait,handshake); \
 	exit $$status
 
 # Sign-off from a clean checkout

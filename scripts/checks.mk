@@ -18,9 +18,9 @@ OPENROAD_OPEN_EXE ?= $(shell command -v openroad)
 PYTHON ?= python3
 
 .PHONY: checks checks-test
-checks: liberty-check flat-timing clock-flat vt-share pincheck xcheck scan-shift copy-timing
-checks-test: flat-timing-test clock-flat-test vt-share-test pincheck-test xcheck-test scan-shift-test \
-  liberty-check-test copy-timing-test
+checks: liberty-check flat-timing clock-flat vt-share pincheck xcheck handshake-reset scan-shift copy-timing
+checks-test: flat-timing-test clock-flat-test vt-share-test pincheck-test xcheck-test handshake-reset-test \
+  scan-shift-test liberty-check-test copy-timing-test
 
 # A stock-flow session of a level, for its platform's variables
 check_session = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -208,14 +208,14 @@ $(CELL_MODELS): scripts/cell_models.py
 	$(PYTHON) scripts/cell_models.py --kit $(KIT_MODELS) --out $@
 
 # Four-state reset check
-# Both resets at their minimum lengths release the core first; holding
-# rst_n for 80 cycles releases the APB side first. The specification
-# allows either order.
+# Both resets at their minimum lengths (37 clk cycles, about 26 ns, and
+# 4 pclk cycles, 40 ns) release the core first; holding rst_n for 80 cycles
+# releases the APB side first. The specification allows either order.
 XCHECK_FILES = $(check_rtl) $(SRAM_MODELS) tb/xcheck_tile_monitor.sv tb/xcheck_tb.sv
 XCHECK_NETLIST_FILES = $(call check_synth,nereid_sova) $(call check_synth,sova_tile) $(SRAM_MODELS) \
   tb/xcheck_tile_monitor.sv tb/xcheck_tb.sv
 XCHECK_ORDERS = core_first apb_first
-xcheck_order_core_first = +core_reset_cycles=8
+xcheck_order_core_first = +core_reset_cycles=37
 xcheck_order_apb_first = +core_reset_cycles=80
 
 .PHONY: xcheck xcheck-test
@@ -239,6 +239,32 @@ xcheck-test: $(XCHECK_FILES) $(CELL_MODELS) scripts/plant.py
 	  $(CELL_MODELS)) > $(CHECKS)/xcheck-test/rtl.log 2>&1
 	grep '^FAIL rel_out_valid' $(CHECKS)/xcheck-test/rtl.log
 	@echo "four-state check failed on the reset-less valid, as it must"
+
+# Resets across the clock-crossing handshakes
+# sova_reset and sova_cfgsync alone, with core and APB resets of their
+# minimum lengths started every 50 ps across a status and a configuration
+# transfer. No held word may change within a clk period of an edge that
+# takes it, and no request may fall untaken unless its sender was reset.
+HANDSHAKE_FILES = $(filter %/sova_pkg.sv %/sova_sync.sv %/sova_clkgate.sv %/sova_reset.sv %/sova_cfgsync.sv,\
+  $(check_rtl)) tb/handshake_reset_tb.sv
+
+.PHONY: handshake-reset handshake-reset-test
+handshake-reset: $(HANDSHAKE_FILES) $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/handshake
+	@status=0; \
+	$(call check_log,$(call sim_rtl,handshake_reset_tb,$(HANDSHAKE_FILES),$(CELL_MODELS)),\
+	  $(CHECKS)/handshake/minimum.log,handshake reset); \
+	exit $$status
+
+# The check must fail with core resets of 8 clk cycles, which can end before
+# the APB side takes the status request that the reset cut
+handshake-reset-test: $(HANDSHAKE_FILES) $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/handshake-test
+	! $(call sim_rtl,handshake_reset_tb,$(HANDSHAKE_FILES),$(CELL_MODELS),+core_reset_ps=5640) \
+	  > $(CHECKS)/handshake-test/core_8_cycles.log 2>&1
+	grep '^FAIL sts_hold stable: written at [0-9]* ps, [0-9]* ps before the APB side took it' \
+	  $(CHECKS)/handshake-test/core_8_cycles.log
+	@echo "handshake reset check failed on core resets of 8 clk cycles, as it must"
 
 # Scan shift through every chain
 # The trace gives each chain's length and polarity; the simulation must find

@@ -42,8 +42,8 @@ INFO_SIZE = 16
 
 # Crossing bounds in pclk periods, each with a period or more to spare. A
 # four-phase handshake takes its request and acknowledge through two
-# synchronizer stages twice, about 7 pclk. STATUS and the counters are about
-# 50 ns old at the APB side. A core reset asks for its snapshot through a
+# synchronizer stages twice, about 7 pclk. STATUS and the counters are up to
+# about 95 ns old at the APB side. A core reset asks for its snapshot through a
 # synchronizer and then starts a handshake.
 HANDSHAKE = 9
 STATUS_AGE = 12
@@ -51,6 +51,10 @@ CORE_ASK = 8
 
 # Snapshots closer than this many cycles are varied together
 HORIZON_CYCLES = 300
+
+# The shortest core reset, 8 clk cycles and 2 pclk cycles (25.64 ns), in
+# whole clk cycles (Nereid-SOVA specification, Resets)
+CORE_RESET_MIN = 37
 
 
 def clk_rise(cycle):
@@ -687,7 +691,7 @@ def new_case(name, cycles, seed, title):
     return Case(name, cycles, seed, PAIRS, title)
 
 
-def startup(case, release=60, core_low=16):
+def startup(case, release=60, core_low=CORE_RESET_MIN):
     """Both resets from power-up, presetn released at cycle `release`."""
     case.core_reset(0, core_low)
     case.release = release
@@ -767,14 +771,14 @@ def case_copies8():
 
 @register
 def case_core_reset():
-    case = new_case("core_reset", 6350, 31, "core reset alone in mid-traffic and while idle")
+    case = new_case("core_reset", 6500, 31, "core reset alone in mid-traffic and while idle")
     source = Source(pam4_chunks(case.rng, 1500, 30, -8, 9.0))
     startup(case)
     case.configure(case.release, copies=4, phase=2, shift=3, levels=ISI_NEGATIVE)
 
     # Reset in mid-traffic. The syncs in the first cycles after rst_n rises are dropped.
-    case.stream(30, 1500, source, syncs=every(600, 1000) + [1020, 1022] + every(1023, 1500))
-    case.core_reset(1000, 20)
+    case.stream(30, 1500, source, syncs=every(600, 1000) + [1037, 1039] + every(1040, 1500))
+    case.core_reset(1000, CORE_RESET_MIN)
     for address in (reg.ACCEPTED, reg.DROP_BREAK, reg.REALIGN):
         case.read(1800, address)
 
@@ -785,8 +789,8 @@ def case_core_reset():
     case.read(2240, reg.STATUS)
 
     # Reset of minimum length in mid-traffic
-    case.stream(2300, 3100, source, syncs=[2300] + every(2316, 2550) + [2558] + every(2561, 3100))
-    case.core_reset(2550, 8)
+    case.stream(2300, 3100, source, syncs=[2300] + every(2316, 2550) + [2587] + every(2590, 3100))
+    case.core_reset(2550, CORE_RESET_MIN)
     for address in reg.COUNTERS:
         case.read(3350, address)
 
@@ -819,8 +823,8 @@ def case_core_reset():
         second = sync + 200
         paired_syncs(second, 8)
         start = second + 1 + 2
-        case.core_reset(start + reach - 3, 8)
-        sync = start + reach + 5 + 200
+        case.core_reset(start + reach - 3, CORE_RESET_MIN)
+        sync = start + reach - 3 + CORE_RESET_MIN + 200
     first_blocks(sync)
     for address in reg.COUNTERS:
         case.read(sync + 300, address)
@@ -861,20 +865,20 @@ def case_min_resets():
     # Both resets at their minimum length from power-up. The RTL starts from
     # the simulator's initial state; the gate-level runs of sign-off start
     # these same runs from random states.
-    startup(case, release=50, core_low=8)
+    startup(case, release=50)
     case.configure(case.release)
-    case.stream(20, 2600, source, syncs=every(300, 800) + [808] + every(811, 2600))
+    case.stream(20, 2600, source, syncs=every(300, 800) + [837] + every(840, 2600))
 
-    case.core_reset(800, 8)
+    case.core_reset(800, CORE_RESET_MIN)
 
     pulse = case.apb_reset(1300, 4)
     case.write(release_cycle(case, pulse), reg.CTRL, 1)
 
     pulse = case.apb_reset(1896, 4)
-    case.core_reset(1900, 8)
+    case.core_reset(1900, CORE_RESET_MIN)
     case.write(release_cycle(case, pulse), reg.CTRL, 1)
-    for t in range(1908, 2600):
-        case.words[t].smp_sync = int((t - 1911) % 16 == 0 and t >= 1911)
+    for t in range(1937, 2600):
+        case.words[t].smp_sync = int((t - 1940) % 16 == 0 and t >= 1940)
     for address in reg.COUNTERS + (reg.STATUS,):
         case.read(2850, address)
     return case
@@ -883,15 +887,15 @@ def case_min_resets():
 @register
 def case_sweep_core():
     offsets = list(range(0, 100, 9))
-    case = new_case("sweep_core", 500 + 320 * len(offsets) + 200, 61,
+    case = new_case("sweep_core", 500 + 350 * len(offsets) + 200, 61,
                     "core reset swept across a configuration handshake")
     source = Source(pam4_chunks(case.rng, 1500, 28, 7, 9.0))
     startup(case)
     case.configure(case.release)
     case.stream(30, case.cycles - 150, source, syncs=every(300, case.cycles - 150))
     for number, offset in enumerate(offsets):
-        write = case.write(500 + 320 * number, reg.CTRL, 1)
-        case.core_reset(completion(case, write) + offset, 8)
+        write = case.write(500 + 350 * number, reg.CTRL, 1)
+        case.core_reset(completion(case, write) + offset, CORE_RESET_MIN)
     return case
 
 
