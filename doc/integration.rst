@@ -390,11 +390,12 @@ Reset order
 ===========
 
 The two resets are independent. Hold ``rst_n`` low for at least 8 ``clk``
-cycles and ``presetn`` for at least 4 ``pclk`` cycles with the clocks
-running. Either order works. After both, the copy is idle and disabled, with
-the reset configuration. The core reset reaches the bus stages three ``clk``
-cycles after ``rst_n`` (Nereid-SOVA interface, Resets), so a bus word in the
-first cycle after ``rst_n`` rises is still dropped.
+cycles plus 2 ``pclk`` cycles (25.6 ns) and ``presetn`` for at least 4
+``pclk`` cycles with the clocks running. Either order works. After both,
+the copy is idle and disabled, with the reset configuration. The core reset
+reaches the bus stages three ``clk`` cycles after ``rst_n`` (Nereid-SOVA
+interface, Resets), so a bus word in the first cycle after ``rst_n`` rises
+is still dropped.
 
 * Resetting one copy's core in a running lane drops both buses at that copy,
   so the copies after it lose the stream. The equalizer repeats the sync at a

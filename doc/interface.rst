@@ -91,8 +91,9 @@ flops of its own clock, and the macro's behaviour follows the delayed copy:
   ``clk`` flops, is low. A snapshot that the core has not taken by then is
   dropped, and the one sent after the APB reset carries the reset values.
 
-The minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4 ``pclk`` cycles
-for ``presetn``.
+The minimum lengths are 8 ``clk`` cycles plus 2 ``pclk`` cycles (25.6 ns)
+for ``rst_n`` and 4 ``pclk`` cycles for ``presetn``. The specification
+derives them (Nereid-SOVA specification, Resets).
 
 Registers
 =========

@@ -503,20 +503,46 @@ more in each tile. Inside, every reset is synchronous, because ASAP7's scan
 flops have no asynchronous reset, and every clock gate's enable includes the
 reset, so flops behind a stopped gate are reset too.
 
-==================  ==========================================  ===============
+==================  ==========================================  =====================
 Reset               Clears                                      Minimum length
-==================  ==========================================  ===============
-``rst_n`` alone     bus valids, grid, candidates, pairs,        8 ``clk``
-                    collector, counters, running configuration  cycles
-``presetn`` alone   registers to their reset values,            4 ``pclk``
-                    handshake state on the APB side             cycles
+==================  ==========================================  =====================
+``rst_n`` alone     bus valids, grid, candidates, pairs,        8 ``clk`` cycles plus
+                    collector, counters, running configuration  2 ``pclk`` cycles
+                                                                (25.6 ns)
+``presetn`` alone   registers to their reset values,            4 ``pclk`` cycles
+                    handshake state on the APB side
 both                all of the above                            both
-==================  ==========================================  ===============
+==================  ==========================================  =====================
 
 The core reset needs 3 cycles to reach the top flops and 4 to reach the
-tiles, and then one edge with reset held. Eight cycles cover that with room
-for the synchronizer's uncertainty. Four ``pclk`` cycles cover the APB side's
-synchronizer and one edge.
+tiles, and then one edge with reset held. Eight ``clk`` cycles cover that
+with room for the synchronizer's uncertainty.
+
+The core reset must also outlast the status transfer that it cuts. The core
+drops its status request 3 to 5 ``clk`` cycles after ``rst_n`` falls, and
+can raise the next one with a new status word 3 to 5 cycles after ``rst_n``
+rises, so the request stays low for the reset's length less 2 ``clk``
+cycles at least. The APB side can still take the old request two ``pclk``
+cycles after its synchronizer caught it, and it can catch it up to one
+``clk`` period (the crossing's maximum delay) after the request fell. Its
+acknowledge then reaches the core within one more ``clk`` period and 3
+``clk`` cycles. The core must see that acknowledge before it raises the
+next request. Otherwise it loads the new word while the APB side may be
+taking the old one, and it takes the old acknowledge as the answer to the
+new request. The request must therefore stay low for 2 ``pclk`` and 5
+``clk`` cycles, which needs ``rst_n`` low for 2 ``pclk`` and 7 ``clk``
+cycles. A core reset also drops the configuration acknowledge. If the APB
+side saw it low in only one sample, it could take the acknowledge of one
+snapshot as that of the next, and that snapshot would be lost. That needs
+the reset to last more than 2 ``pclk`` cycles, and the minimum of 8 ``clk``
+cycles plus 2 ``pclk`` cycles covers all three needs.
+
+Four ``pclk`` cycles cover the APB side's synchronizer and one edge, and
+the more than 2 ``pclk`` cycles for which the core's configuration
+acknowledge must stay low when the core stops taking snapshots at an APB
+reset. The APB reset needs no more for the snapshot in flight, because the
+core stops taking snapshots within 3 ``clk`` cycles of ``presetn`` falling
+(see below), long before the APB side drops its request.
 
 A core reset alone flushes the pipeline and holds ``smp_out_valid`` and
 ``rel_out_valid`` low, so the buses do not pass through a copy in reset. The
@@ -535,7 +561,7 @@ The core also takes ``presetn`` through a two-stage synchronizer of ``clk``
 and takes no snapshot while it sees it low. Until the APB reset has acted, the
 APB side runs from its power-up state and may raise a request with random
 data. When both resets start together at their minimum lengths, the core
-leaves reset about 8 ns in, long before ``presetn`` rises at 40 ns, so the
+leaves reset about 28 ns in, before ``presetn`` rises at 40 ns, so the
 only snapshot it can take is the one that the APB side sends after its own
 reset.
 
