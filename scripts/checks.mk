@@ -210,7 +210,9 @@ $(CELL_MODELS): scripts/cell_models.py
 # Four-state reset check
 # Both resets at their minimum lengths (37 clk cycles, about 26 ns, and
 # 4 pclk cycles, 40 ns) release the core first; holding rst_n for 80 cycles
-# releases the APB side first. The specification allows either order.
+# releases the APB side first. The specification allows either order. The
+# testbench's own default core reset is the earlier minimum of 8 cycles, so
+# every run passes its length.
 XCHECK_FILES = $(check_rtl) $(SRAM_MODELS) tb/xcheck_tile_monitor.sv tb/xcheck_tb.sv
 XCHECK_NETLIST_FILES = $(call check_synth,nereid_sova) $(call check_synth,sova_tile) $(SRAM_MODELS) \
   tb/xcheck_tile_monitor.sv tb/xcheck_tb.sv
@@ -236,7 +238,7 @@ xcheck-test: $(XCHECK_FILES) $(CELL_MODELS) scripts/plant.py
 	@mkdir -p $(CHECKS)/xcheck-test
 	$(PYTHON) scripts/plant.py reset-removed $(filter %/sova_capture.sv,$(check_rtl)) $(CHECKS)/xcheck-test/sova_capture.sv
 	! $(call sim_rtl,xcheck_tb,$(patsubst %/sova_capture.sv,$(CHECKS)/xcheck-test/sova_capture.sv,$(XCHECK_FILES)),\
-	  $(CELL_MODELS)) > $(CHECKS)/xcheck-test/rtl.log 2>&1
+	  $(CELL_MODELS),$(xcheck_order_core_first)) > $(CHECKS)/xcheck-test/rtl.log 2>&1
 	grep '^FAIL rel_out_valid' $(CHECKS)/xcheck-test/rtl.log
 	@echo "four-state check failed on the reset-less valid, as it must"
 
