@@ -1033,14 +1033,23 @@ def case_sync():
 
 @register
 def case_saturation():
-    case = new_case("saturation", 3500, 101, "extreme samples and levels at every SHIFT value")
+    case = new_case("saturation", 5200, 101, "extreme samples and levels at every SHIFT value")
     rng = case.rng
+    # The last two phases test that each pair starts its backward recursion
+    # from zero. Small ISI levels above a constant sample give branch metrics
+    # that add a term of the previous symbol to one of the next, so a pair's
+    # metrics settle to unequal values. With the levels and samples of the
+    # last phase no step takes a common minimum over all states, so those
+    # differences stay, and a window that started from them instead of zero
+    # would give nonzero reliabilities in every pair.
     phases = [
         (0, [rng.choice((-128, 127)) for _ in range(16)], Source(random_chunks(rng, 200, (-128, 127)))),
         (1, list(ISI), Source(random_chunks(rng, 200, (-3, -2, -1, 0, 1, 2, 3)))),
         (3, [127 if k % 3 else -128 for k in range(16)],
          Source(random_chunks(rng, 50, (127,)) + random_chunks(rng, 50, (-128,)))),
         (2, [rng.randrange(-128, 128) for _ in range(16)], Source(random_chunks(rng, 300))),
+        (0, channel_levels(4, 2), Source(random_chunks(rng, 20, (-30,)))),
+        (0, [127 if k % 3 else -128 for k in range(16)], Source(random_chunks(rng, 20, (-128,)))),
     ]
     startup(case)
     at = case.release
