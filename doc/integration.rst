@@ -13,7 +13,10 @@ the same latency relative to its own inputs, so the position of a copy in the
 row does not matter.
 
 Figures on this page come from the run of release 1.2, release-4 (see
-``runs/``), unless another run is named. Release 1.2 is release 1.1 with a
+``runs/``), unless another run is named. Release 1.2.1 (run release-5)
+hands off the same layouts, byte for byte, with the same figures apart
+from the workload's power, and asks for a longer core reset (see Reset
+order). Release 1.2 is release 1.1 with a
 second ECO on its top, which takes 1,397 surplus hold buffers off the bus
 input paths and sizes up two rebuffers, so that neighbouring copies
 tolerate a wider difference in clock arrival (see Between two abutted
@@ -471,19 +474,21 @@ What was checked and what was not
 
 The macro was signed off by release-1 (release 1.0), release-2 (release
 1.0.1) rebuilt and judged it again, release-3 (release 1.1) rebuilt it and
-its first ECO, and release-4 (release 1.2) rebuilt it with both ECOs.
-``make signoff`` in release-4 rebuilt both levels and the two ECOs from a
+its first ECO, release-4 (release 1.2) rebuilt it with both ECOs, and
+release-5 (release 1.2.1) rebuilt the same layouts byte for byte.
+``make signoff`` in release-5 rebuilt both levels and the two ECOs from a
 clean checkout and gave SIGNOFF PASS for the tile (27 checks) and for the
 release 1.2 top (30), each with the eight tiles and sixteen SRAMs at the
 top. Release 1.0's top and release 1.1's ECO were built there as the start
 of the next step and not signed off again. The project's own checks passed
-on the release's data, the copy-to-copy check and the hand-off SDC check
-among them, the release bars passed (tile 28, top 31), and
+on the release's data, the copy-to-copy, hand-off SDC and handshake reset
+checks among them, the release bars passed (tile 28, top 31), and
 ``signoff/pending`` is empty. Every planted test failed on its fault as it
-must, the clock check's after a mend of its plant (run release-4).
+must. The saturation case was extended after release-5, and signoff's
+function checks passed on it at both levels (run mut-3).
 
 ==================================  ==================================================
-Check                               Result in release-4
+Check                               Result in release-5
 ==================================  ==================================================
 setup and hold, tile                +27.1 ps at SS, +8.8 ps at FF
 setup and hold, top                 +18.2 ps at SS (an SRAM path, so an estimate),
@@ -497,6 +502,11 @@ Liberty views against the layout    every arc within 3% at SS, TT and FF, both l
 pin check                           1,283 of 1,283 west pins matched, DEF and LEF
 four-state reset check              passes on the RTL and the synthesized netlists,
                                     in both reset orders
+handshakes under resets             ``make handshake-reset`` on the RTL: 14,000
+                                    core and APB resets of the minimum lengths and
+                                    longer, every 50 ps across both handshakes, no
+                                    held word written within a ``clk`` period of a
+                                    take and no request lost
 scan shift                          all 16 top chains and 4 tile chains
 copies abutted, netlist pair        every bus connection, 50 ps of arrival
                                     difference each way at SS, TT and FF, worst

@@ -2,6 +2,53 @@
 Nereid-SOVA releases
 =====================================
 
+Release 1.2.1
+=============
+
+Release 1.2.1 hands off the layouts of release 1.2 with a longer minimum
+core reset. ``rst_n`` must now be held low for 8 ``clk`` cycles plus 2
+``pclk`` cycles (25.6 ns), where release 1.2 asked for 8 ``clk`` cycles.
+This is an interface change for the chip's reset controller. No input of
+the layouts changed, and the GDS of both levels, the top's DEF and the LEF
+are byte for byte those of release 1.2.
+
+The core sends its status to the APB side over a four-phase handshake, and
+the core reset drops the request at once. After a reset of 8 cycles the
+core could raise the next request and load the next status word while the
+APB side was still about to take the old one, within one ``clk`` period of
+that pclk edge. The constraints cut the hold check of that path, because
+the word should be stable whenever it is taken. On a chip a read of
+STATUS or a counter could then have returned bits of two words until the
+next transfer, and the core took the old acknowledge as the answer to its
+new request. The RTL shows a clean word either way, since it has no
+delays. The specification derives the new length from the handshake
+(Nereid-SOVA specification, Resets), and ``make handshake-reset`` checks
+both handshakes under resets of that length (Nereid-SOVA integration
+notes, What was checked and what was not).
+
+The documents now also give the status age (at most about 95 ns), when
+STATUS.RUNNING follows an enable (about 120 ns), when a snapshot reaches
+the core, when new fields are copied after the copy is idle, how the reset
+pins act, that the equalizer must repeat its sync, when a snapshot is
+dropped at an APB reset, and the basis of the Liberty comparison. None of
+these is a change of the design.
+
+It was built by the release run, release-5: ``make signoff`` and ``make
+release`` from a clean checkout of commit 7483fb6 with an empty build
+folder, and then every planted test of the project. ``make signoff`` took
+84 min 12 s and ``make release`` 40 min 26 s, and both exited 0. Sign-off
+gave SIGNOFF PASS on the tile (27 checks) and on the release 1.2 top (30),
+the release bars passed (tile 28, top 31), every project check passed,
+every planted test failed on its fault as it must, and ``signoff/pending``
+is empty.
+
+The timing, area and view figures are those of release 1.2. The power in
+the workload rose from 324.24 to 325.38 mW (tile 23.30 to 23.43 mW). The
+workload's power-up reset is now 37 cycles instead of 16, and every clock
+gate is open while the core is in reset, but the power of those cycles was
+not measured apart. Commit 062246c then extended the saturation case, and
+signoff's function checks ran again on it (run mut-3).
+
 Release 1.2
 ===========
 

@@ -689,3 +689,38 @@ that the commit then took in.
      - 
      - 
      - 
+   * - release-5
+     - 7483fb6
+     - sova_tile
+     - sign-off PASS, release bars PASS, GDS as release-1
+     - +27.1
+     - 0
+     - +8.8 (FF)
+     - 
+     - 0
+     - 6,345
+     - 42,108
+   * - release-5
+     - 7483fb6
+     - nereid_sova_eco2
+     - release 1.2.1: sign-off PASS, release bars PASS, every project check
+       and planted test PASS, GDS as release-4, handshake reset check PASS
+     - +18.2
+     - 0
+     - +6.9 (FF)
+     - 
+     - 0
+     - 8,797
+     - 56,209
+   * - mut-3
+     - 062246c
+     - both
+     - function checks PASS, tile mutant 27 caught by the extended
+       saturation case
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

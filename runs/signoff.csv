@@ -39,7 +39,7 @@ nereid_sova_eco2,exceptions,24
 nereid_sova_eco2,hold_slack_ns,0.006892
 nereid_sova_eco2,max_delays_ns,10.705
 nereid_sova_eco2,period_ns,0.705
-nereid_sova_eco2,power_mw,324.242
+nereid_sova_eco2,power_mw,325.383
 nereid_sova_eco2,setup_slack_ns,0.018247
 nereid_sova_eco2,synth_cells,33351
 nereid_sova_eco2,timed_endpoints,63716
@@ -53,7 +53,7 @@ sova_tile,excepted_endpoints,0
 sova_tile,exceptions,1
 sova_tile,hold_slack_ns,0.008756
 sova_tile,period_ns,0.705
-sova_tile,power_mw,23.3048
+sova_tile,power_mw,23.4293
 sova_tile,setup_slack_ns,0.027109
 sova_tile,synth_cells,37346
 sova_tile,timed_endpoints,29744
