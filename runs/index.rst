@@ -724,3 +724,15 @@ that the commit then took in.
      - 
      - 
      - 
+   * - ci-13
+     - 062246c
+     - both, both ECOs
+     - CI exit 0 with the handshake reset job, 28 min 29 s on an idle
+       machine
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
