@@ -208,16 +208,15 @@ $(CELL_MODELS): scripts/cell_models.py
 	$(PYTHON) scripts/cell_models.py --kit $(KIT_MODELS) --out $@
 
 # Four-state reset check
-# Both resets at their minimum lengths (37 clk cycles, about 26 ns, and
-# 4 pclk cycles, 40 ns) release the core first; holding rst_n for 80 cycles
-# releases the APB side first. The specification allows either order. The
-# testbench's own default core reset is the earlier minimum of 8 cycles, so
-# every run passes its length.
+# Both resets at their minimum lengths, the testbench's defaults (37 clk
+# cycles, about 26 ns, and 4 pclk cycles, 40 ns), release the core first;
+# holding rst_n for 80 cycles releases the APB side first. The specification
+# allows either order.
 XCHECK_FILES = $(check_rtl) $(SRAM_MODELS) tb/xcheck_tile_monitor.sv tb/xcheck_tb.sv
 XCHECK_NETLIST_FILES = $(call check_synth,nereid_sova) $(call check_synth,sova_tile) $(SRAM_MODELS) \
   tb/xcheck_tile_monitor.sv tb/xcheck_tb.sv
 XCHECK_ORDERS = core_first apb_first
-xcheck_order_core_first = +core_reset_cycles=37
+xcheck_order_core_first =
 xcheck_order_apb_first = +core_reset_cycles=80
 
 .PHONY: xcheck xcheck-test

@@ -16,7 +16,7 @@ module xcheck_tb;
   localparam int CLK_HIGH = 352;
   localparam int CLK_LOW = 353;
   localparam int PCLK_HALF = 5000;
-  localparam int CORE_RESET_CYCLES = 8;
+  localparam int CORE_RESET_CYCLES = 37;
   localparam int APB_RESET_CYCLES = 4;
   localparam int STREAM_CYCLES = 400;
   localparam int DRAIN_CYCLES = 160;
