@@ -461,8 +461,12 @@ The core returns its status (IDLE, RUNNING, GRID) and the four counters to the
 APB side through a second handshake, which runs all the time, so a read
 never waits. The APB side takes a new status word every 6 ``pclk`` cycles,
 about 28 ns after the core loaded it, so the figures are at most about 95 ns
-old. The status word also carries the core's request for a snapshot, which
-is set from the core reset until a snapshot has arrived.
+old. The first word after an APB reset can be one that the core loaded
+before the reset took effect, since the core holds it while the reset keeps
+the acknowledge low. Until the next transfer, about 9 ``pclk`` cycles after
+``presetn`` rises, a figure can therefore be as old as the APB reset's length
+plus about 95 ns. The status word also carries the core's request for a
+snapshot, which is set from the core reset until a snapshot has arrived.
 
 In both handshakes the sender raises its request only while the acknowledge
 it sees is low, and holds its data from the request until the acknowledge

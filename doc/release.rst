@@ -26,12 +26,12 @@ delays. The specification derives the new length from the handshake
 both handshakes under resets of that length (Nereid-SOVA integration
 notes, What was checked and what was not).
 
-The documents now also give the status age (at most about 95 ns), when
-STATUS.RUNNING follows an enable (about 120 ns), when a snapshot reaches
-the core, when new fields are copied after the copy is idle, how the reset
-pins act, that the equalizer must repeat its sync, when a snapshot is
-dropped at an APB reset, and the basis of the Liberty comparison. None of
-these is a change of the design.
+The documents now also give the status age, when STATUS.RUNNING follows
+an enable (about 120 ns), when a snapshot reaches the core, when new fields
+are copied after the copy is idle, how the reset pins act, that the
+equalizer must repeat its sync, when a snapshot is dropped at an APB reset,
+and the basis of the Liberty comparison. None of these is a change of the
+design.
 
 It was built by the release run, release-5: ``make signoff`` and ``make
 release`` from a clean checkout of commit 7483fb6 with an empty build

@@ -43,8 +43,10 @@ INFO_SIZE = 16
 # Crossing bounds in pclk periods, each with a period or more to spare. A
 # four-phase handshake takes its request and acknowledge through two
 # synchronizer stages twice, about 7 pclk. STATUS and the counters are up to
-# about 95 ns old at the APB side. A core reset asks for its snapshot through a
-# synchronizer and then starts a handshake.
+# about 95 ns old at the APB side, and older until the second status transfer
+# after an APB reset, which comes within STATUS_AGE of the APB side leaving
+# reset, where visible_status() also allows the reset value. A core reset asks
+# for its snapshot through a synchronizer and then starts a handshake.
 HANDSHAKE = 9
 STATUS_AGE = 12
 CORE_ASK = 8
