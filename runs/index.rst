@@ -736,3 +736,27 @@ that the commit then took in.
      - 
      - 
      - 
+   * - checks-5
+     - 3367bd5
+     - both
+     - four-state check on the locked testbench, default core reset of 37
+       cycles: PASS on RTL and synthesized netlists in both orders, planted
+       test fails as it must
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci-14
+     - 225135a
+     - both, both ECOs
+     - CI exit 0, 32 min 1 s on an idle machine
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
